@@ -1,0 +1,118 @@
+# MODE
+# The flow reads this file without SIGNOFF_MODE and then leaves scan_en and test_mode free, so that
+# shift paths get hold repair along with the functional ones.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+if {$mode ni {flow func shift}} { error "mpe_tile.sdc: unknown mode $mode" }
+
+# CLOCKS
+# In shift both pins carry the 100 MHz tester clock.
+set core_period [expr {$mode eq "shift" ? 10000 : 1111}]
+set register_period [expr {$mode eq "shift" ? 10000 : 20000}]
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name reg_clk -period $register_period [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# TEST CONTROLS
+if {$mode eq "func"} {
+  # Scan is idle in functional operation, so every clock gate follows its enable.
+  set_case_analysis 0 [get_ports scan_en]
+  # Reset synchronizers are in the path in functional operation.
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # The tester shifts with every clock gate open.
+  set_case_analysis 1 [get_ports scan_en]
+  # The reset pins bypass their synchronizers during test, so shift sees no synchronizer delay.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set link_inputs [get_ports {clk in_valid in_data[*] out_credit}]
+set link_outputs [get_ports {in_credit out_valid out_data[*]}]
+set register_inputs [get_ports {reg_clk reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set test_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+if {$mode eq "shift"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $link_inputs $test_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $register_inputs
+  set_load 4 [concat $link_outputs $test_outputs]
+  set_load 10 $register_outputs
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The count and weight macros have a typical view only, so they carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+
+# ROUTER LINKS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set register_outside [at_mean_arrival reg_clk]
+set link_budget [expr {$mode eq "shift" ? 3000 : 445}]
+set link_in [get_ports {in_valid in_data[*] out_credit}]
+set_input_delay {*}$core_outside -max $link_budget $link_in
+set_input_delay {*}$core_outside -min 0 $link_in
+set_output_delay {*}$core_outside -max $link_budget $link_outputs
+set_output_delay {*}$core_outside -min 0 $link_outputs
+
+# REGISTER PORT
+set register_budget [expr {$mode eq "shift" ? 3000 : 10000}]
+set register_in [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register_outside -max $register_budget $register_in
+set_input_delay {*}$register_outside -min 0 $register_in
+set_output_delay {*}$register_outside -max $register_budget $register_outputs
+set_output_delay {*}$register_outside -min 0 $register_outputs
+
+# SCAN PORTS
+# Chains 0 to 21 are clocked by clk and chain 22 by reg_clk. Outside shift they take the budget of the
+# interface that shares their clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 22} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set register_scan_in [get_ports {scan_in[22]}]
+set register_scan_out [get_ports {scan_out[22]}]
+set core_scan_budget [expr {$mode eq "shift" ? 3000 : 445}]
+set register_scan_budget [expr {$mode eq "shift" ? 3000 : 10000}]
+if {$mode eq "flow"} {
+  lappend core_scan_in {*}[get_ports {scan_en test_mode}]
+}
+set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$register_outside -max $register_scan_budget $register_scan_in
+set_input_delay {*}$register_outside -min 0 $register_scan_in
+set_output_delay {*}$register_outside -max $register_scan_budget $register_scan_out
+set_output_delay {*}$register_outside -min 0 $register_scan_out
+
+# CROSSINGS
+# The core reset pin is asynchronous to the tile and enters through a synchronizer. Its wire to the
+# first stage is bounded by one core period instead of a budget, and it has no hold relation.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
+# The reset pin is asynchronous, so it has no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n]
+
+# The register port is unrelated to the core clock. Its request and done levels cross through
+# synchronizers and its address and data are held stable while they are sampled, so every path between
+# the two clocks is bounded by one core period on the wire.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks reg_clk] -to [get_clocks clk]
+# Same bound in the other direction, for the done level and the read data.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks reg_clk]
+# The clocks are unrelated, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Unrelated clocks in the other direction.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,532 @@
+=======================
+Abovyan-MPE design plan
+=======================
+
+Abovyan-MPE is the message-passing tile of our wafer-scale GNN processor. One tile sits beside
+each mesh router. The router delivers edge messages, each with one of 1,024 local destination
+nodes, a BF16 edge coefficient and the 16 BF16 features of the source node. The tile scales the
+features by the coefficient and sums the products in FP32 per destination node. Once a node has
+received as many edges as software wrote for it, the tile rounds the 16 sums to BF16, multiplies
+them by a 16x16 BF16 weight matrix, applies ReLU and sends the 16 results back to the router.
+The coefficient is the symmetric degree normalization of a GCN layer ("NDPGNN: near-data
+processing for GNNs", section II-A). It is computed upstream, and the tile only multiplies by it.
+
+The tile is built in ASAP7 with OpenROAD-flow-scripts for a 900 MHz core clock (1.111 ns). It
+sustains one edge message per cycle on evenly spread destinations and one node update per 64
+cycles. We build it on two levels:
+
+- ``mpe_agg``, the aggregation partition, hardened once and placed four times as ``u_agg0`` to
+  ``u_agg3``. Partition k holds features 4k to 4k+3 of every node.
+- ``mpe_tile``, the top, with ingress, edge counting, broadcast, read-back, node update, egress,
+  the register port and five SRAMs.
+
+Ports, bit layouts, registers and the outcome of requests that meet are given in
+``interface.rst``. This document does not repeat them.
+
+Data flow
+=========
+
+::
+
+   in_data --> ingress --> count stages --> broadcast --> u_agg0..3 (P0..P6, 4 banks each)
+                               |                                   |
+                          ready queue --> read-back <--------------+
+                                              |
+                                   update engine (weights) --> egress --> out_data
+
+Normal operation is a stream of messages to many nodes. Each node's messages form a round that
+starts with the first message after the node's previous round and ends when the arrived count
+reaches the expected count. The sections below follow a message through the tile.
+
+Ingress
+-------
+
+A message is registered at the pins and written to an eight-entry buffer (``INGRESS_DEPTH``).
+Each entry stands for one credit of the input link, and the buffer covers the whole credit loop,
+so the router does not wait for credits at one message per cycle. The reserved bits are not
+stored, so the pin register and buffer hold 9 x 282 = 2,538 bits.
+
+The head of the buffer moves into the count stages unless one of the following holds. A held
+head returns no credit.
+
+- Its node is in the count stage, in the ready queue, or being read back (request sent, data not
+  yet captured). This keeps an edge of the next round from joining a sum that has not been read.
+- The ready queue has fewer free entries than the head and the message in the count stage need.
+- Some partition holds no edge credit.
+- A register access takes the count macros in that cycle.
+
+Under the first rule a message to one node can follow the previous one only every second cycle,
+which matches the partition's limit for a hot node.
+
+Edge counting
+-------------
+
+Four count macros (128x64, one read and one write port, bit write mask) hold a 16-bit expected
+and a 16-bit arrived count per node. Node n lives in macro n[1:0], row n[9:3], half n[2], and a
+half holds the expected count in [15:0] and the arrived count in [31:16]. Messages write only the
+arrived field and register writes only the expected field.
+
+The count pipeline has a read stage, a count stage and a write stage. In the count stage:
+
+- A message whose expected count is zero is dropped. It is not broadcast, its arrived count is
+  written back unchanged and the saturating DROPPED register counts it.
+- ``first`` is set when the arrived count is zero. The partitions then write the product as the
+  new sum instead of adding to it, so the accumulators never need clearing.
+- The node is done when the arrived count plus one is equal to or above the expected count
+  (unsigned 16-bit). Its arrived count is then written as zero and it enters the ready queue.
+  Otherwise the arrived count plus one is written.
+
+The macro returns old data when a row is read while it is written, so the two writes ahead of a
+read are forwarded to it field by field. A register access to a count takes a slot of the same
+pipeline in place of a message. Its write is therefore forwarded to the messages behind it, and
+no message writes back an old expected count.
+
+Arrived counts are not trusted after power-up or a core reset. After each core reset a walk
+writes zero into both arrived fields of each row of all four macros, one row a cycle for 128
+cycles, and keeps the expected counts. The ingress takes no message and the count macros take no
+register access until the walk is done.
+
+Ready queue
+-----------
+
+The ready queue holds 16 completed nodes in completion order. An entry holds the node, a tag and
+one written flag per partition. The tag is the 8-bit broadcast sequence number of the node's last
+edge. Each partition's ``edge_done`` pulses advance an 8-bit count in the top, and a flag is set
+when that count equals the entry's tag and stays set until the node is read back. A count moves by
+one a pulse, so it meets each tag, and a node that waits long in the queue still reads as
+written. The head is read back when its four flags are set and the update engine has a free
+vector register. Nodes therefore leave the tile in completion order.
+
+Broadcast
+---------
+
+A message leaving the count stage is loaded into one broadcast register stage, which drives the
+input register of all four partitions in one cycle through wire and buffers alone. The top sends
+only when each partition holds a credit, and it takes the credit when the ingress pops the message.
+Each partition returns a credit for each edge that leaves its input FIFO, and a message dropped
+in the count stage returns its credits at once. The loop for one credit runs as follows.
+
+===== ================================================================================
+cycle event
+===== ================================================================================
+0     ingress pop, one credit taken from each partition
+1     count stage
+2     broadcast register, at the partition pins
+3     partition pin register. An edge that finds the FIFO empty moves on to P1 at the
+      end of this cycle and frees its entry.
+4     ``edge_credit`` high at the partition's output register
+5     top credit register
+6     credit counted, next pop on that credit
+===== ================================================================================
+
+The loop is six cycles, so six FIFO entries per partition (``AGG_FIFO_DEPTH``) sustain one edge
+per cycle. There is no spare cycle. A partition that needs a cycle between its pin register and
+P1 makes the loop seven cycles and needs a seventh entry.
+
+Accumulation
+------------
+
+Each partition keeps the FP32 sums of its four features in four single-port 256x128 banks. Node n
+uses bank n[1:0] and row n[9:2], and feature 4k+j sits at bits [32j +: 32]. ``LANES`` (4) lanes
+each multiply the coefficient by one feature.
+
+===== ===========================================================================================
+stage work
+===== ===========================================================================================
+P0    pin register, or the head of the input FIFO while edges wait
+P1    four BF16 products, exact in FP32. The node is compared with P2 to P6 and the buffer.
+P2    bank arbitration and read, for a node that is not ``first`` and that P1 found nowhere
+P3    operand select, newest first: P5 adder output, P6 register, buffer entry, -0 for ``first``,
+      bank data
+P4    FP32 add, first half
+P5    FP32 add, second half
+P6    result register. This is the accumulator write, and ``edge_done`` follows a cycle later.
+===== ===========================================================================================
+
+The operand for ``first`` is -0, the identity of the addition, so the sum equals the product
+exactly (+0 would turn a -0 product into +0). An edge one behind another to the same node waits
+one cycle in P3 for the P5 output, so a single hot node runs at one edge per two cycles. Additions
+for one node happen in arrival order, and the sums are bit-exact against the model.
+
+Each bank does one access a cycle, in this priority:
+
+1. read-back read,
+2. P2 edge read,
+3. P6 write,
+4. combining-buffer write-back.
+
+The combining buffer has eight entries, each with a node tag, four FP32 sums and a valid bit. An
+edge in flight holds no entry. The sum in P6 goes as follows:
+
+- If its node has a buffer entry, the sum updates that entry and not the bank.
+- Otherwise, if a younger edge in P1 to P5 has the same node, or the bank is taken, the sum takes
+  a free entry. The younger edge then finds it in P3, which closes the gap for edges four or five
+  behind.
+- Otherwise the sum is written to its bank.
+
+An entry is written back and freed in a cycle when its bank is free and no edge in P1 to P6 has
+its node. A freed entry can be taken again in the same cycle. P1 holds, and the partition's
+credits stop, while the free entries are fewer than the edges in P1 to P6 plus one. Every edge in
+flight can then find an entry at P6, and writes win the banks while P1 holds.
+
+On evenly spread destinations in turn, the edge four behind a sum in P6 reads the same bank, so
+each sum takes an entry for one cycle and is written back in the next. One entry is busy in steady
+state, which is what the hold rule allows with six edges in flight. A read-back that
+takes the bank of the held entry or of the P2 read costs one edge cycle.
+
+Partition input to accumulator write is seven stages, P0 to P6, against the limit of 8 cycles.
+
+Read-back
+---------
+
+The top sends ``rb_valid`` and ``rb_node`` to all four partitions together. A partition answers
+from P6, from the node's buffer entry (which it frees, since the next round starts with
+``first``) or from the bank, always three cycles after ``rb_valid`` reaches its pins. A sum in
+P6 for a node being read back is answered and not stored. The read-back wins its bank and needs no flow
+control, and the ingress rule above keeps edges of the node away until the data is captured.
+
+===== =============================================
+cycle read-back stage
+===== =============================================
+0     top request register
+1     partition pin register
+2     bank read
+3     partition output register
+4     top capture register, 512 bits
+===== =============================================
+
+Request to captured data is five stages against the limit of 7.
+
+Node update
+-----------
+
+The 16 sums are rounded to BF16 into one of two vector registers, so that the next node's
+read-back overlaps the current node's products. The weights macro (128x64, single port, no write
+mask) holds two sets of 64 rows, and CTRL.WSET selects the set. Software loads one set while the
+other is in use.
+
+Each engine cycle c = 0 to 63 reads row {WSET, m = {c[5], c[0]}, j = c[4:1]}, four BF16 weights.
+Lane l multiplies weight W[4m+l][j] by x[j] and adds into the FP32 accumulator of output 4m+l. A
+lane keeps two accumulators (m even and m odd) and alternates between them, so its two-stage
+adder never depends on the result of the cycle before. Each output receives its 16 products in
+order of j. ReLU, rounding to BF16 and four output flits follow. Outputs 0 to 7 are finished after
+cycle 31 and outputs 8 to 15 after cycle 63, so flits 0 and 1 can leave while the second half
+runs.
+
+WSET is sampled at the start of each node update. A register access to the weights macro takes
+one engine cycle, and the engine waits for it. A register write of the even word of a row is held
+in a register, and the row is written whole with the odd word, so loading a row costs the engine
+one cycle.
+
+Egress
+------
+
+A node leaves as four flits on the 80-bit output link. The egress buffer holds two nodes (eight
+flits), so the engine starts the next node while the link is stalled.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` (50 MHz, unrelated to ``clk``) with a four-phase
+``reg_req``/``reg_ack`` handshake. ``reg_req`` is registered in ``reg_clk`` and its level crosses
+into ``clk`` through ``mpe_sync``. The address, write flag and data are held stable by the
+requester and cross as a qualified crossing. The core's done level crosses back the same way.
+Accesses to the count macros take a slot of the count pipeline, and accesses to the weights macro
+take an engine cycle.
+
+Special cases
+-------------
+
+- Hot node. Messages to one node pass the ingress every second cycle and P3 every second cycle.
+  The throughput target applies to evenly spread destinations.
+- Round turn. The first edge of a node's next round waits at the ingress until the read-back data
+  of the node is captured.
+- Ready queue full. The ingress holds until the queue has room, so a burst of degree-one nodes
+  against a stalled output link backs up into the router's credits.
+- Expected count zero. The message is dropped and counted.
+
+Arithmetic
+==========
+
+The model, the RTL and the testbench follow these rules.
+
+- BF16 has a sign, an 8-bit exponent and a 7-bit fraction. FP32 is IEEE binary32.
+- Subnormal inputs are read as zero of the same sign. A result that would be subnormal is flushed
+  to zero of the result's sign.
+- Rounding is to nearest, ties to even. Overflow gives infinity of the result's sign.
+- Any NaN result is the canonical NaN (FP32 0x7FC00000, BF16 0x7FC0). inf x 0 and inf - inf give
+  NaN, and a NaN input gives NaN.
+- A sum of two zeros follows IEEE (+0 unless both are -0), and x + (-x) is +0.
+- Edge product: p = coef x feature, both BF16, computed exactly and rounded to FP32.
+- Sum: the first edge of a round writes p as the sum. Each later edge computes sum + p in FP32.
+- Node update: x[j] is the BF16 rounding of the sum of feature j. For output o, acc starts at +0
+  and adds FP32(W[o][j] x x[j]) for j = 0 to 15 in order. y[o] is ReLU(acc) rounded to BF16.
+- ReLU gives +0 for any value with the sign bit set (negative, -0, -inf), keeps the canonical
+  NaN and passes positive values.
+
+Memories
+========
+
+All 21 macros are kit abstracts, each behind one wrapper.
+
+==================== ==================== ============== ===== ========= ==================
+use                  master               size (um)      count level     wrapper
+==================== ==================== ============== ===== ========= ==================
+accumulator banks    fakeram_256x128      16.72 x 84.0   16    mpe_agg   ``mpe_bank_ram``
+edge counts          fakeregfile_128x64   8.36 x 33.6    4     mpe_tile  ``mpe_count_ram``
+weights              fakeram7_128x64      16.72 x 21.6   1     mpe_tile  ``mpe_weight_ram``
+==================== ==================== ============== ===== ========= ==================
+
+We write a behavioural model of each macro in ``rtl/macros/``, with the kit's pin names. The kit
+ships a register-file model with the wrong ports, no model for fakeram7_128x64 and a fakeram
+model that ORs writes. Our models replace the addressed word (masked bits only for the register
+file), hold read data between reads, and return old data when the register file reads a row in
+the cycle it is written. Both register-file clocks are tied to ``clk``.
+
+Each master has one Liberty view, at the typical corner (0.7 V, 25 C). Its instances therefore
+carry a 10% timing derate at all corners, and any figure that rests on these views (timing
+through macro pins, clock latency at macro pins, macro power, IR drop) is marked as an estimate
+wherever it is reported.
+
+Size
+====
+
+``LANES`` is a parameter of ``mpe_agg`` and is 4, the value we build. The statement of work
+accepts two to four lanes, with one edge every two cycles at two. The planned register count
+below comes from the register list of this plan. If synthesis gives far fewer cells than
+planned, the planned size is corrected and no logic is added.
+
+======================== ============= ============= ================== ==================
+level                    planned cells planned flops synthesized cells  synthesized flops
+======================== ============= ============= ================== ==================
+``mpe_agg`` (each)       24,000        2,600         (first synthesis)  (first synthesis)
+``mpe_tile`` (top only)  18,000        4,500         (first synthesis)  (first synthesis)
+tile                     114,000       14,900        (first synthesis)  (first synthesis)
+======================== ============= ============= ================== ==================
+
+Entries marked "(first synthesis)" are to be filled from the first synthesis. The sign-off limits
+allow twice the planned cells at each level (48,000 and 36,000).
+
+Clocks and resets
+=================
+
+======== ========== =========================================================================
+clock    period     use
+======== ========== =========================================================================
+clk      1.111 ns   core, both levels
+reg_clk  20 ns      register port, unrelated to ``clk``
+both     10 ns      ``shift`` mode, the tester clock on both pins
+======== ========== =========================================================================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Derates are 5% early and late
+on cells and nets, and 10% on macros.
+
+Every reset is synchronous, because no ASAP7 scan flop has an asynchronous one. ``rst_n`` enters
+through ``mpe_reset_sync`` in ``clk``. ``reg_rst_n`` enters through one in ``reg_clk`` and a
+second one in ``clk``. In ``test_mode`` each synchronizer passes its pin. Each partition gets its
+reset from its own top register, one cycle after the top.
+
+A core reset alone (``rst_n``):
+
+- empties the ingress buffer, count pipeline, ready queue, broadcast, partition FIFOs, pipelines
+  and combining buffers, read-back, vector registers, MAC lanes and egress buffer,
+- refills the partitions' edge credits and sets the output credit count and the sequence and
+  done counts to zero,
+- clears CTRL.WSET, DROPPED and the held even weight word,
+- keeps the expected counts, the weight rows and the bank contents, and then starts the walk.
+
+A node whose round was open at the reset starts a new round with its next message. The register
+port's ``reg_clk`` side is not reset. A request it holds waits without an acknowledge and is
+performed after the reset.
+
+A register reset alone (``reg_rst_n``) resets the ``reg_clk`` side of the port and, through the
+``clk`` synchronizer, stops the core from starting a new access. An access the core has started
+completes. Nothing else in the tile changes. ``interface.rst`` gives what each reset does at each
+port.
+
+Test
+====
+
+Every flop except the first stage of each synchronizer (``u_sync*``, register ``stage1``) becomes
+an SDFH scan flop, swapped in by an odb script. No chain mixes clock domains. Chains are of about
+equal length and at most 1,000 flops.
+
+============ ============================== ============== ============================
+level        chains                         planned flops  flops per chain
+============ ============================== ============== ============================
+``mpe_agg``  4 in ``clk``                   2,600          (from the first synthesis)
+``mpe_tile`` 6 in ``clk``, 1 in ``reg_clk`` 4,500          (from the first synthesis)
+============ ============================== ============== ============================
+
+The tile's 23 scan ports carry the chains of the partitions and of the top, as mapped in
+``integration.rst``.
+
+Clock gates are inserted by Yosys ``clockgate`` as ICGx1_ASAP7_75t_R for registers of eight bits
+or more with an enable. The gate's test enable is tied to ``scan_en``, so shift clocks all flops.
+In ``func`` mode ``scan_en`` and ``test_mode`` are held low.
+
+Floorplan
+=========
+
+The tile is square. A 44 um strip along the north edge, below the clock and link pins, holds the
+top's logic and its five macros. The four partitions sit below it in a 2x2 array with 12 um
+channels. The sizes are derived as follows.
+
+=================================== ===================================== ==============
+quantity                            arithmetic                            value
+=================================== ===================================== ==============
+banks per partition                 4 x 16.72 x 84.0 um                   5,618 um2
+partition core                      144 x 122 um                          17,568 um2
+at 52% utilization                  0.52 x 17,568 um2                     9,135 um2
+left for standard cells             9,135 - 5,618 um2                     3,517 um2
+area per planned cell               3,517 um2 / 24,000                    0.147 um2
+tile width                          144 + 12 + 144 um                     300 um
+tile height                         44 + 122 + 12 + 122 um                300 um
+top macros                          4 x 8.36 x 33.6 + 16.72 x 21.6 um     1,485 um2
+top strip                           300 x 44 um                           13,200 um2
+M7 tracks over a partition          144 um / 0.064 um                     2,250
+wires of a south partition          92 + 11 in, 2 + 129 out               234
+M6 tracks left to the top           122 um / 0.064 um / 3                 635
+=================================== ===================================== ==============
+
+The partition core counts standard cells and macros against the core area. ``u_agg0``
+(north-west) and ``u_agg2`` (south-west) are placed R0, and ``u_agg1`` (north-east) and
+``u_agg3`` (south-east) mirrored MY, so that all four clock pins lie beside the vertical centre
+channel. Every partition signal pin is on its north edge. The south row's broadcast and read-back
+wires cross the north row on M7 and on the reserved M6 tracks, then drop into the horizontal
+channel, where the top places its repeaters. The register port and scan pins sit at the south end
+of the vertical channel and reach the strip through it.
+
+Inside a partition the four banks stand along the south edge as two back-to-back pairs. Their
+pins (M4, on one edge) face outward into logic columns, and the pipeline runs from the north pins
+down towards them. Each pin column keeps room for hold delay cells. In the top strip the count
+macros and the register port are placed west, the ingress and broadcast in the centre under
+``in_data``, and the weights macro, MAC lanes and egress east under ``out_data``.
+
+Power grid
+==========
+
+The partition routes and carries power on M1 to M6 and leaves every third M6 track free for the
+top. Its rails are on M1, its straps on M5 (which also reach the macros' M4 supply pins) and M6.
+The M6 straps, on tracks the partition owns, are its power pins. The top uses M1 to M7 for
+signals and power and M8 and M9 for its power mesh. Its M7 straps come down from the mesh onto
+the partitions' M6 pins. The tile is fed at points on its M9 straps on a 50 um grid.
+
+The static IR-drop limit of 3% per rail is split between the levels, since their drops add.
+
+=========== ====== ======================= ===========================================
+level       share  at 0.70 V (typical)     macro power for analysis
+=========== ====== ======================= ===========================================
+``mpe_agg`` 0.8%   5.6 mV                  4 x 3 mW = 12 mW per partition
+top         2.2%   15.4 mV                 5 x 2 mW = 10 mW
+tile        3.0%   21.0 mV                 58 mW
+=========== ====== ======================= ===========================================
+
+Strap widths and pitches are set in the power-grid scripts. The drop at each level is to be
+filled from the first IR run and is an estimate, because the macro power is assumed.
+
+Clock distribution
+==================
+
+The clock enters at the centre of the north edge. The top's tree drives the strip's flops, the
+nine top macro clock pins (four register files with two clock pins each, and the weights macro)
+and the four partition clock pins beside the vertical channel. Each partition balances its
+flops and bank clock pins behind its pin.
+
+We plan every sink of the flat tile, SRAM clock pins included, at one target of about 450 ps from
+the tile pin at SS. A partition clock pin is budgeted at the target less that partition's measured
+insertion delay, planned at about 200 ps, which gives about 250 ps. The budget is met in flat
+timing within 30 ps. Each partition's tree is held within 40 ps (plus or minus 20 ps about its
+mean). Partition sinks then lie within 450 +/- 50 ps, a 100 ps window, and the top's sinks
+must lie in the same window. The latest arrival, 500 ps, leaves 95 ps below the 595 ps limit.
+
+The budget is written for each corner. At each corner the target is the mean arrival of the
+top's flops there, and a partition pin's budget is that target less the partition's
+insertion delay at the same corner. Measured values are to be filled from the first clock tree.
+
+==================================== =========== ========== =========== =========== ===========
+clock pin                            SS budget   SS meas.   TT budget   FF budget   FF meas.
+==================================== =========== ========== =========== =========== ===========
+top flops and macros (9 pins)        450         (CTS)      (CTS)       (CTS)       (CTS)
+``u_agg0/clk``                       450 - I0    (CTS)      (CTS)       (CTS)       (CTS)
+``u_agg1/clk``                       450 - I1    (CTS)      (CTS)       (CTS)       (CTS)
+``u_agg2/clk``                       450 - I2    (CTS)      (CTS)       (CTS)       (CTS)
+``u_agg3/clk``                       450 - I3    (CTS)      (CTS)       (CTS)       (CTS)
+partition flops and bank pins (16)   450         (CTS)      (CTS)       (CTS)       (CTS)
+==================================== =========== ========== =========== =========== ===========
+
+Values are in ps. Ik is the measured insertion delay of ``u_aggk`` at SS (planned 200 ps), and
+"(CTS)" marks a value to be filled from the first clock-tree run. Figures at macro clock pins are
+estimates.
+
+The macros' hold time of about 50 ps comes from the typical view and does not shrink at FF, where
+a flop's clock to output is about 20 ps. Every macro input therefore needs about 45 ps of added
+delay at FF. That is 4 x 138 = 552 inputs per partition and 4 x 144 + 73 = 649 at the top. The
+hold buffers must stay under 10% of standard-cell area at each level, at most 352 um2 in a
+partition if its cells fill the 3,517 um2. The measured hold-buffer area is to be filled from the
+first routed run.
+
+Timing budgets
+==============
+
+================================= ====== ============================================ ===========
+interface                         mode   budget                                       path left
+================================= ====== ============================================ ===========
+router links ``in_*``, ``out_*``  func   445 ps input and output, minimum 0           631 ps
+register port ``reg_*``           func   10 ns input and output on ``reg_clk``        9,965 ps
+every port                        shift  3 ns input and output                        6,965 ps
+partition inputs and outputs      func   500 ps on the top side                       576 ps
+crossings, asynchronous inputs    func   ``set_max_delay`` of 1.111 ns with
+                                         ``-ignore_clock_latency``
+================================= ====== ============================================ ===========
+
+The last column is the period less the budget and the 35 ps setup uncertainty, left for the path
+inside the level. Port delays count from the mean clock arrival at the level's registers.
+
+The partition port budget comes from the top's wires. The south row's wires run up to about
+300 um from the broadcast register, and the top side of each crossing takes about 45% of the
+period, 0.45 x 1,111 = 500 ps. The rest, 611 ps, is inside the partition, where each port is
+registered next to its pin. The budget is replaced by the measured top-side delay plus margin
+once the top is placed (to be filled from the first top placement). Hold is the harder side,
+because the buses are wide, the wires short and the 5% derate acts on about 450 ps of clock, so
+both sides keep registered boundaries and hold is repaired on the receiving side.
+
+SLVT cells stay under 25% of the cells at each level, and LVT is the main flavour.
+
+Verification
+============
+
+The specification (``doc/``) and the Python reference model (``model/mpe_model.py``) come first.
+The model is bit-exact with the RTL and produces the expected ``out_data`` words and register
+reads for the testbench vectors, which ``tb/gen_vectors.py`` generates from it.
+
+Two Murphi models run under ``make model``, outside CI. The message model (``model/message.m``)
+covers edges, counts, ``done``, read-back, ``first`` and the credits between the top and the
+partitions. The pipeline model (``model/pipeline.m``) runs the partition cycle by cycle with P0
+to P6, the combining buffer, the bank priority, the read-back and the bypasses of this plan. Each
+counterexample becomes a testbench case.
+
+The self-checking testbench ``mpe_tile_tb`` is written from this specification by an engineer
+other than the RTL's author. The partition is tested where it stands, as ``dut.u_agg0``.
+
+============== =====================================================================================
+run            covers
+============== =====================================================================================
+workload       64 nodes of degree 64 in turn at one message per cycle. Prints
+               ``FIGURE edges_per_kcycle``.
+updates        degree-one nodes at full rate, the update engine sets the pace. Prints
+               ``FIGURE cycles_per_update``.
+random         uniformly random destinations over 128 nodes, stall cycles reported
+hotnode        a single hot node, repeats at distances 1 to 9 in one bank and across banks
+roundturn      round turns, degree-one bursts against a full ready queue, expected count zero,
+               expected count changed between edges, special values
+backpressure   bank conflicts in one bank, long and short output stalls
+regport        register map, weight set 1 loaded while updates run on set 0
+core_reset     core reset alone in mid-traffic, the credits after it, accesses in its first cycle
+reg_reset      register reset alone with accesses in flight and links busy
+============== =====================================================================================
+
+Scripts of the project cover a scan shift through each chain, a four-state Icarus run in which no
+control output is unknown after reset, flat timing across both levels with extracted parasitics,
+and the targets that ``signoff`` does not measure: insertion delay, skew, latency budgets,
+hold-buffer area, SLVT share, utilization, channel widths, pin edges and routing layers.

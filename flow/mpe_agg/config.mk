@@ -1,0 +1,53 @@
+MPE_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = mpe_agg
+export DESIGN_NICKNAME = mpe_agg
+
+# SOURCES
+export VERILOG_FILES = $(MPE_ROOT)/rtl/mpe_pkg.sv \
+                       $(sort $(wildcard $(MPE_ROOT)/rtl/mpe_bf16*.sv)) \
+                       $(sort $(wildcard $(MPE_ROOT)/rtl/mpe_fp32*.sv)) \
+                       $(MPE_ROOT)/rtl/mpe_bank_ram.sv \
+                       $(sort $(wildcard $(MPE_ROOT)/rtl/mpe_agg*.sv))
+export SDC_FILE = $(MPE_ROOT)/constraints/mpe_agg.sdc
+export MPE_SDC = $(SDC_FILE)
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(MPE_ROOT)/flow/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# FLOORPLAN
+# Die 150.768 x 129.6 um: the width is a multiple of the site and M5 pitch, the height of the row and
+# M6 pitch. The core keeps one row free at the top and bottom and eight sites at each side.
+export DIE_AREA = 0 0 150.768 129.6
+export CORE_AREA = 0.432 0.54 150.336 129.06
+export MPE_FLOW_DIR = $(MPE_ROOT)/flow
+override export MAKE_TRACKS = $(MPE_ROOT)/flow/mpe_agg/tracks.tcl
+export FOOTPRINT_TCL = $(MPE_ROOT)/flow/mpe_agg/pins.tcl
+export POST_FLOORPLAN_TCL = $(MPE_ROOT)/scripts/scan_replace.tcl
+export SCAN_SKIP = *u_sync*stage1*
+export MACRO_PLACEMENT_TCL = $(MPE_ROOT)/flow/mpe_agg/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(MPE_ROOT)/flow/mpe_agg/pdn.tcl
+export POST_PDN_TCL = $(MPE_ROOT)/flow/mpe_agg/pdn_straps.tcl
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(MPE_ROOT)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk:0:4

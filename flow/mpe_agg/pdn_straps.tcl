@@ -1,0 +1,49 @@
+# M6 STRAPS AND SUPPLY PINS
+# Each VSS and VDD pair of M6 straps takes the two tracks of a pair that the partition owns, one track
+# wide (0.032 um, the only width of the M6 width table that fits), so the third track stays free for the
+# top. pdngen only vias inside the crossing of two straps, where no V5 cut meets its enclosure on a
+# single-track strap, so the straps, two VIA56 cuts at each M5 crossing and the pins are drawn here.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set m5 [$tech findLayer M5]
+set m6 [$tech findLayer M6]
+set via [$tech findVia VIA56]
+set half_width [expr {round(0.016 * $units)}]
+set cut_offset [expr {round(0.029 * $units)}]
+set period [expr {round(0.192 * $units)}]
+set pitch [expr {14 * $period}]
+set first [expr {round(0.016 * $units) + int(ceil(double([$core yMin] + $half_width - round(0.016 * $units)) / $period)) * $period}]
+
+foreach net_name {VSS VDD} track_offset {0 0.064} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+
+  set wire [odb::dbSWire_create $net ROUTED]
+  set pin [odb::dbBTerm_create $net $net_name]
+  $pin setSigType [$net getSigType]
+  $pin setIoType INOUT
+  set count 0
+  for {set y [expr {$first + round($track_offset * $units)}]} {$y + $half_width <= [$core yMax]} {incr y $pitch} {
+    odb::dbSBox_create $wire $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
+    set shape [odb::dbBPin_create $pin]
+    odb::dbBox_create $shape $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
+    $shape setPlacementStatus FIRM
+    foreach strap $straps {
+      lassign $strap x low high
+      if {$y - $half_width < $low || $y + $half_width > $high} continue
+      odb::dbSBox_create $wire $via [expr {$x - $cut_offset}] $y STRIPE
+      odb::dbSBox_create $wire $via [expr {$x + $cut_offset}] $y STRIPE
+    }
+    incr count
+  }
+  puts "Power: $count M6 straps on $net_name"
+}

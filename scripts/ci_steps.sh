@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Checks run on every landing; prints one verdict line per step and a count at the end.
+set -u
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS %-24s %4ds\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    printf 'FAIL %-24s %4ds  (%s)\n' "$name" $((SECONDS - start)) "$log"
+    tail -n 20 "$log" | sed 's/^/    /'
+  fi
+}
+
+# LOCK AND MODEL
+step lock signoff lock
+step model_self_test python3 model/mpe_model.py --self-test
+
+# FUNCTION
+step tile_function signoff run signoff/mpe_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+step agg_function signoff run signoff/mpe_agg.toml --only lock,design,bench,mutants --out "$out/agg_function"
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+step agg_global_place make flow-agg-gp
+step agg_early signoff run signoff/mpe_agg.toml --early build/flow/results/asap7/mpe_agg/base/3_3_place_gp.odb --out "$out/agg_early"
+step agg_floorplan_targets python3 scripts/check_floorplan.py mpe_agg build/flow/results/asap7/mpe_agg/base/3_3_place_gp.odb
+
+# TOP CONSTRAINTS ON ITS NETLIST
+step tile_synth make flow-tile-synth
+step tile_early signoff run signoff/mpe_tile.toml --early build/flow/results/asap7/mpe_tile/base/1_synth.v --out "$out/tile_early"
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
