@@ -13,7 +13,7 @@
     "files": ["tb/mpe_tile_tb.sv"],
     "inc": [],
     "data": ["tb/vectors"],
-    "seconds": 9,
+    "seconds": 13,
     "plusargs": [
       "+test=workload",
       "+test=updates",
@@ -24,7 +24,9 @@
       "+test=regport",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=stress"
+      "+test=stress",
+      "+test=arith",
+      "+test=buffer"
     ]
   },
   "spec": "doc/plan.rst",
@@ -32,7 +34,8 @@
   "macros": [
     {"name": "fakeram_256x128", "model": "rtl/macros/fakeram_256x128.sv"},
     {"name": "fakeregfile_128x64", "model": "rtl/macros/fakeregfile_128x64.sv"},
-    {"name": "fakeram7_128x64", "model": "rtl/macros/fakeram7_128x64.sv"}
+    {"name": "fakeram7_128x64", "model": "rtl/macros/fakeram7_128x64.sv"},
+    {"name": "mpe_agg"}
   ],
   "platform": "asap7",
   "flow": {"config": "flow/mpe_tile/config.mk", "sdc": ["constraints/mpe_tile.sdc"]},

@@ -1,10 +1,10 @@
 # MODE
-# The flow reads this file without SIGNOFF_MODE and then leaves scan_en and test_mode free, so that
-# shift paths get hold repair along with the functional ones.
-set mode flow
+# The flow reads this file without SIGNOFF_MODE and gets the functional mode. Shift paths still get hold
+# repair there, because the scan input checks of SDFH hold whatever scan_en is.
+set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
-if {$mode ni {flow func shift}} { error "mpe_agg.sdc: unknown mode $mode" }
+if {$mode ni {func shift}} { error "mpe_agg.sdc: unknown mode $mode" }
 
 # CLOCK
 set core_period [expr {$mode eq "shift" ? 10000 : 1111}]
@@ -58,9 +58,6 @@ set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 
 set budget_inputs [concat $edge_in $readback_in $reset_in $scan_in]
-if {$mode eq "flow"} {
-  lappend budget_inputs {*}[get_ports {scan_en test_mode}]
-}
 set_input_delay {*}$outside -max $port_budget $budget_inputs
 set_input_delay {*}$outside -min 0 $budget_inputs
 

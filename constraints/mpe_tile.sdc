@@ -1,10 +1,10 @@
 # MODE
-# The flow reads this file without SIGNOFF_MODE and then leaves scan_en and test_mode free, so that
-# shift paths get hold repair along with the functional ones.
-set mode flow
+# The flow reads this file without SIGNOFF_MODE and gets the functional mode. Shift paths still get hold
+# repair there, because the scan input checks of SDFH hold whatever scan_en is.
+set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
-if {$mode ni {flow func shift}} { error "mpe_tile.sdc: unknown mode $mode" }
+if {$mode ni {func shift}} { error "mpe_tile.sdc: unknown mode $mode" }
 
 # CLOCKS
 # In shift both pins carry the 100 MHz tester clock.
@@ -67,44 +67,42 @@ set_output_delay {*}$core_outside -min 0 $link_outputs
 
 # REGISTER PORT
 set register_budget [expr {$mode eq "shift" ? 3000 : 10000}]
-set register_in [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$register_outside -max $register_budget $register_in
 set_input_delay {*}$register_outside -min 0 $register_in
 set_output_delay {*}$register_outside -max $register_budget $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # SCAN PORTS
-# Chains 0 to 21 are clocked by clk and chain 22 by reg_clk. Outside shift they take the budget of the
-# interface that shares their clock.
+# Chains 0 to 23 are clocked by clk and chain 24 by reg_clk. Outside shift the scan pins are held steady,
+# so they are timed against their chain's clock with no outside budget.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 22} {incr chain} {
+for {set chain 0} {$chain < 24} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set register_scan_in [get_ports {scan_in[22]}]
-set register_scan_out [get_ports {scan_out[22]}]
-set core_scan_budget [expr {$mode eq "shift" ? 3000 : 445}]
-set register_scan_budget [expr {$mode eq "shift" ? 3000 : 10000}]
-if {$mode eq "flow"} {
-  lappend core_scan_in {*}[get_ports {scan_en test_mode}]
-}
-set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
+set register_scan_in [get_ports {scan_in[24]}]
+set register_scan_out [get_ports {scan_out[24]}]
+set scan_budget [expr {$mode eq "shift" ? 3000 : 0}]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$register_outside -max $register_scan_budget $register_scan_in
+set_input_delay {*}$register_outside -max $scan_budget $register_scan_in
 set_input_delay {*}$register_outside -min 0 $register_scan_in
-set_output_delay {*}$register_outside -max $register_scan_budget $register_scan_out
+set_output_delay {*}$register_outside -max $scan_budget $register_scan_out
 set_output_delay {*}$register_outside -min 0 $register_scan_out
 
 # CROSSINGS
-# The core reset pin is asynchronous to the tile and enters through a synchronizer. Its wire to the
-# first stage is bounded by one core period instead of a budget, and it has no hold relation.
+# Both reset pins are asynchronous and enter through synchronizers (rst_n into clk, reg_rst_n into reg_clk
+# and clk). Their wires to the first stages are bounded by one core period instead of a budget.
+set reset_pins [get_ports {rst_n reg_rst_n}]
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
-# The reset pin is asynchronous, so it has no hold relation to clk.
-set_false_path -hold -from [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency 1111 -from $reset_pins
+# The reset pins are asynchronous, so they have no hold relation to either clock.
+set_false_path -hold -from $reset_pins
 
 # The register port is unrelated to the core clock. Its request and done levels cross through
 # synchronizers and its address and data are held stable while they are sampled, so every path between

@@ -16,7 +16,7 @@
     "inc": [],
     "data": ["tb/vectors"],
     "instance": "dut.u_agg0",
-    "seconds": 9,
+    "seconds": 13,
     "plusargs": [
       "+test=workload",
       "+test=updates",
@@ -27,7 +27,9 @@
       "+test=regport",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=stress"
+      "+test=stress",
+      "+test=arith",
+      "+test=buffer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -36,7 +36,7 @@ Data flow
 
 Normal operation is a stream of messages to many nodes. Each node's messages form a round that
 starts with the first message after the node's previous round and ends when the arrived count
-reaches the expected count. The sections below follow a message through the tile.
+reaches the expected count.
 
 Ingress
 -------
@@ -55,8 +55,11 @@ head returns no credit.
 - Some partition holds no edge credit.
 - A register access takes the count macros in that cycle.
 
-Under the first rule a message to one node can follow the previous one only every second cycle,
-which matches the partition's limit for a hot node.
+The first rule holds only behind the count stage, where ``done`` is decided, and the count
+writes behind it are forwarded (Edge counting). A message to one node can then follow the
+previous one every second cycle, which matches the partition's limit for a hot node. Holding for
+the whole count pipeline would also be safe and would need no forwarding between messages, at a
+lower rate for a hot node (finding 6).
 
 Edge counting
 -------------
@@ -94,7 +97,9 @@ one written flag per partition. The tag is the 8-bit broadcast sequence number o
 edge. Each partition's ``edge_done`` pulses advance an 8-bit count in the top, and a flag is set
 when that count equals the entry's tag and stays set until the node is read back. A count moves by
 one a pulse, so it meets each tag, and a node that waits long in the queue still reads as
-written. The head is read back when its four flags are set and the update engine has a free
+written. Equality is safe while fewer than 256 edges lie between the broadcast and the top's done
+count. There are at most about 14 (the partition FIFO, P1 to P6 and the two ``edge_done``
+registers). The head is read back when its four flags are set and the update engine has a free
 vector register. Nodes therefore leave the tile in completion order.
 
 Broadcast
@@ -103,6 +108,8 @@ Broadcast
 A message leaving the count stage is loaded into one broadcast register stage, which drives the
 input register of all four partitions in one cycle through wire and buffers alone. The top sends
 only when each partition holds a credit, and it takes the credit when the ingress pops the message.
+The count stage never stalls, so a credit taken later, at the broadcast, could be spent twice by
+two messages in the count stages (finding 1 below).
 Each partition returns a credit for each edge that leaves its input FIFO, and a message dropped
 in the count stage returns its credits at once. The loop for one credit runs as follows.
 
@@ -136,8 +143,8 @@ stage work
 P0    pin register, or the head of the input FIFO while edges wait
 P1    four BF16 products, exact in FP32. The node is compared with P2 to P6 and the buffer.
 P2    bank arbitration and read, for a node that is not ``first`` and that P1 found nowhere
-P3    operand select, newest first: P5 adder output, P6 register, buffer entry, -0 for ``first``,
-      bank data
+P3    operand select: -0 for ``first``, otherwise newest first the sum of the edge two ahead
+      (taken into P4 from the adder output), the P6 register, the buffer entry, the bank data
 P4    FP32 add, first half
 P5    FP32 add, second half
 P6    result register. This is the accumulator write, and ``edge_done`` follows a cycle later.
@@ -145,7 +152,7 @@ P6    result register. This is the accumulator write, and ``edge_done`` follows 
 
 The operand for ``first`` is -0, the identity of the addition, so the sum equals the product
 exactly (+0 would turn a -0 product into +0). An edge one behind another to the same node waits
-one cycle in P3 for the P5 output, so a single hot node runs at one edge per two cycles. Additions
+one cycle in P3, so a single hot node runs at one edge per two cycles. Additions
 for one node happen in arrival order, and the sums are bit-exact against the model.
 
 Each bank does one access a cycle, in this priority:
@@ -165,9 +172,15 @@ edge in flight holds no entry. The sum in P6 goes as follows:
 - Otherwise the sum is written to its bank.
 
 An entry is written back and freed in a cycle when its bank is free and no edge in P1 to P6 has
-its node. A freed entry can be taken again in the same cycle. P1 holds, and the partition's
-credits stop, while the free entries are fewer than the edges in P1 to P6 plus one. Every edge in
-flight can then find an entry at P6, and writes win the banks while P1 holds.
+its node. A freed entry can be taken again in the same cycle. P1 compares against the buffer as
+it stands at the start of the cycle, so an entry must not be written back while P1 holds an edge
+of its node, or that edge would skip its bank read and find no operand in P3 (finding 3).
+
+P1 holds, and the partition's credits stop, while the free entries are fewer than the edges in
+P1 to P6 plus one, both counted at the start of the cycle and P1's own edge included. Every edge
+in flight can then find an entry at P6, and writes win the banks while P1 holds. The rule needs
+at least three entries. With two, an edge held in P1 keeps the entry of its node's previous sum
+from being written back, and the partition deadlocks (finding 2).
 
 On evenly spread destinations in turn, the edge four behind a sum in P6 reads the same bank, so
 each sum takes an entry for one cycle and is written back in the next. One entry is busy in steady
@@ -182,7 +195,9 @@ Read-back
 The top sends ``rb_valid`` and ``rb_node`` to all four partitions together. A partition answers
 from P6, from the node's buffer entry (which it frees, since the next round starts with
 ``first``) or from the bank, always three cycles after ``rb_valid`` reaches its pins. A sum in
-P6 for a node being read back is answered and not stored. The read-back wins its bank and needs no flow
+P6 for a node being read back is answered and not stored. The top cannot send a read-back that
+early, since it registers ``edge_done`` before it sets a written flag, so only the pipeline model
+reaches this path (finding 5). The read-back wins its bank and needs no flow
 control, and the ingress rule above keeps edges of the node away until the data is captured.
 
 ===== =============================================
@@ -227,23 +242,20 @@ flits), so the engine starts the next node while the link is stalled.
 Register port
 -------------
 
-The register port runs on ``reg_clk`` (50 MHz, unrelated to ``clk``) with a four-phase
-``reg_req``/``reg_ack`` handshake. ``reg_req`` is registered in ``reg_clk`` and its level crosses
-into ``clk`` through ``mpe_sync``. The address, write flag and data are held stable by the
-requester and cross as a qualified crossing. The core's done level crosses back the same way.
-Accesses to the count macros take a slot of the count pipeline, and accesses to the weights macro
-take an engine cycle.
+The register port runs on ``reg_clk``, unrelated to ``clk``. The request level crosses into
+``clk`` through ``mpe_sync``, and the address and data, held stable, cross as a qualified
+crossing. The core's done level crosses back the same way. An access to the counts takes a slot
+of the count pipeline, and an access to the weights takes an engine cycle.
 
 Special cases
 -------------
 
-- Hot node. Messages to one node pass the ingress every second cycle and P3 every second cycle.
-  The throughput target applies to evenly spread destinations.
+- Hot node. Messages to one node pass the ingress and P3 every second cycle. The throughput
+  target applies to evenly spread destinations.
 - Round turn. The first edge of a node's next round waits at the ingress until the read-back data
   of the node is captured.
-- Ready queue full. The ingress holds until the queue has room, so a burst of degree-one nodes
-  against a stalled output link backs up into the router's credits.
-- Expected count zero. The message is dropped and counted.
+- Ready queue full. A burst of degree-one nodes against a stalled output link backs up into the
+  router's credits.
 
 Arithmetic
 ==========
@@ -505,6 +517,60 @@ covers edges, counts, ``done``, read-back, ``first`` and the credits between the
 partitions. The pipeline model (``model/pipeline.m``) runs the partition cycle by cycle with P0
 to P6, the combining buffer, the bank priority, the read-back and the bypasses of this plan. Each
 counterexample becomes a testbench case.
+
+Model-checking results
+----------------------
+
+``make model`` runs both models with Rumur on two threads, each within five minutes. A sum is
+modelled as the number of edges of the round added into it, so every operand and every read-back
+is checked exactly. Floating-point values are left to the Python model.
+
+======== ==================================================================== ==========
+model    size                                                                 result
+======== ==================================================================== ==========
+message  3 nodes, 2 partitions, 2 ingress entries, 2 count stages, 2 ready      no error
+         entries, 2 credits, 2 pipeline slots, 2 vector registers, degree up
+         to 2, 3-bit sequence numbers
+pipeline one partition, 4 nodes on 2 banks, 3 buffer entries, 3 edges a round  no error
+======== ==================================================================== ==========
+
+The models check buffer ownership, that each P3 operand and read-back holds exactly the earlier
+edges of the round, order, credits, overflows and that everything drains once input stops. Each
+cover point must be hit.
+
+The message model leaves out register accesses during traffic (so the forwarding of an expected
+count write is not checked), the count pipeline and the walk (counting is one step), the
+router's side of the ingress loop, the update engine and resets. The pipeline model leaves out
+the other banks and nodes, the input FIFO (a head register the environment fills freely), the
+read-back latency (answered in its request cycle), resets and scan.
+
+Findings and the decisions they led to:
+
+1. A credit spent at the broadcast can be spent twice. The credit is taken at the ingress pop.
+2. The P1 hold rule deadlocks with two buffer entries and is safe from three. We have eight.
+3. A write-back must also wait for an edge of its node in P1.
+4. The first P6 rule of the plan loses a sum (review case S2).
+5. The P6 answer to a read-back cannot be reached from the top, so no run covers it.
+6. The ingress hold is wider than needed. We keep it with the count forwarding.
+7. The 8-bit written-flag compare has a wide margin over the edges in flight.
+8. Additions for one node keep arrival order, and nodes leave in completion order.
+
+The counterexamples and the runs that reach their cases:
+
+===== ================================================================ ========================
+trace failing case                                                      run
+===== ================================================================ ========================
+M1    broadcast without a credit, partitions one credit short           backpressure
+M2    next round joins an unread sum, degree-one node twice in a row     roundturn
+M3    ready queue overflow, burst of degree-one nodes                   roundturn
+M4    early read-back through aliased 2-bit counters                    none at 8 bits
+P1    P6 writes its bank while a younger edge of the node is in P1      hotnode
+P2    write-back while the node's next edge is in P1                    backpressure
+P3    buffer stall deadlock with two entries                            not reachable at eight
+P4    no one-cycle wait in P3 for back-to-back edges                    hotnode
+P5    read-back that leaves the node's entry in the buffer              backpressure, roundturn
+P6    no buffer stall, an edge in flight without an entry               random, backpressure
+===== ================================================================ ========================
 
 The self-checking testbench ``mpe_tile_tb`` is written from this specification by an engineer
 other than the RTL's author. The partition is tested where it stands, as ``dut.u_agg0``.

@@ -1,5 +1,5 @@
-# ORFS runs per level, outputs under build/flow. The platform sets DONT_USE_CELLS and MAKE_TRACKS with '=',
-# so both go on the command line.
+# ORFS runs per level, outputs under build/flow. The platform sets DONT_USE_CELLS with '=', so it goes on
+# the command line. DFFHQx4 has no scan twin, and the negative-edge, latch and set/reset cells have no use.
 BUILD ?= build
 FLOW_WORK := $(abspath $(BUILD)/flow)
 FLOW_CORES ?= 8
@@ -13,7 +13,39 @@ TILE_CONFIG := $(abspath flow/mpe_tile/config.mk)
 flow-agg-%:
 	$(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) $*
 
+# The partition through global placement with its scan chains stitched, as CI runs it.
+flow-agg-gp:
+	$(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) 3_3_place_gp
+
 flow-tile-%:
 	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) $*
 
-.PHONY: flow-agg-% flow-tile-%
+# PARTITION VIEWS
+# One session a corner, so that each timing view keeps its own corner's clock-to-output. The top can start
+# from a placed partition with AGG_VIEWS_FROM=3_place.
+AGG_VIEWS_FROM ?= 6_final
+flow-agg-views:
+	for corner in slow fast typical; do \
+	  $(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) CORNERS=$$corner ABSTRACT_SOURCE=$(AGG_VIEWS_FROM) do-generate_abstract || exit 1; \
+	done
+
+.PHONY: flow-agg-% flow-tile-% flow-agg-gp flow-agg-views
+
+# FLOORPLAN CHECKS
+# The placed design and the flow's settings against the floorplan and scan targets; the bad case must fail.
+check-floorplan-agg:
+	$(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
+
+check-floorplan-tile:
+	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
+
+BAD_ODB := $(FLOW_WORK)/scratch/floorplan_bad.odb
+check-floorplan-bad:
+	$(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) run RUN_SCRIPT=$(abspath tests/cases/floorplan_bad.tcl) RUN_LOG_NAME_STEM=floorplan_bad BAD_ODB=$(BAD_ODB)
+	! ($(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_bad CHECK_ODB=$(BAD_ODB))
+	grep -q "FAIL pin clk is on the south edge" $(FLOW_WORK)/logs/asap7/mpe_agg/base/check_floorplan_bad.log
+	grep -q "FAIL pair .* is MY MY, not R0 MY" $(FLOW_WORK)/logs/asap7/mpe_agg/base/check_floorplan_bad.log
+	grep -q "FAIL chain 0 breaks after 1 flops" $(FLOW_WORK)/logs/asap7/mpe_agg/base/check_floorplan_bad.log
+	@echo "check_floorplan rejects the bad partition"
+
+.PHONY: check-floorplan-agg check-floorplan-tile check-floorplan-bad

@@ -76,7 +76,7 @@ var
   order: array [0..NODES-1] of node_t;      -- completed, not yet captured
   order_count: 0..NODES;
 
--- HELPERS
+-- LOOKUPS
 
 function counting_has(n: node_t): boolean;
 begin

@@ -25,22 +25,19 @@ REG_WEIGHT = 0x800
 # FORMATS
 
 class Format:
-    def __init__(self, name, exponent_bits, fraction_bits, nan):
-        self.name = name
-        self.exponent_bits = exponent_bits
+    def __init__(self, exponent_bits, fraction_bits):
         self.fraction_bits = fraction_bits
         self.width = 1 + exponent_bits + fraction_bits
         self.bias = (1 << (exponent_bits - 1)) - 1
         self.exponent_max = (1 << exponent_bits) - 1
-        self.nan = nan
         self.inf = self.exponent_max << fraction_bits
 
     def sign_bit(self, sign):
         return sign << (self.width - 1)
 
 
-FP32 = Format("fp32", 8, 23, FP32_NAN)
-BF16 = Format("bf16", 8, 7, BF16_NAN)
+FP32 = Format(8, 23)
+BF16 = Format(8, 7)
 
 ZERO, FINITE, INF, NAN = range(4)
 
@@ -388,7 +385,7 @@ def parse_int(value):
 
 
 def run_scenario(scenario):
-    """Apply a scenario dict and return the out_data words in order.
+    """Apply a scenario dict; returns the tile and its out_data words in order.
 
     Keys, all optional: "weights" {set: W[o][j] hex}, "wset", "expected" {node: count},
     "steps" [{"op": "message", "node", "coef", "features"} or {"op": "message", "data"},

@@ -64,7 +64,7 @@ var
   sent: array [node_t] of count_t;      -- edges of the round given to P0
   passed: array [node_t] of count_t;    -- edges of the round through P6
 
--- HELPERS
+-- LOOKUPS
 
 function bank_of(n: node_t): bank_t;
 begin

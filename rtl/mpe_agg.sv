@@ -100,6 +100,8 @@ module mpe_agg
   logic [7:0]       p6_slot;
   logic             p2_blocked;
   logic             p6_granted;
+  logic [3:0]       writeback_valid;
+  logic [3:0]       bank_read;
   logic             p6_answered;
   logic [6:0]       stage_valid;
   logic [6:0][9:0]  stage_node;
@@ -130,8 +132,10 @@ module mpe_agg
     .hit             (hit),
     .entry_valid     (entry_valid),
     .p6_slot         (p6_slot),
+    .writeback_valid (writeback_valid),
     .p2_blocked      (p2_blocked),
     .p6_granted      (p6_granted),
+    .bank_read       (bank_read),
     .p6_answered     (p6_answered),
     .stage_valid     (stage_valid),
     .stage_node      (stage_node),
@@ -192,11 +196,9 @@ module mpe_agg
   end
 
   // COMBINING BUFFER
-  logic [3:0]        writeback_valid;
   logic [3:0][7:0]   writeback_row;
   logic [3:0][127:0] writeback_word;
   logic [3:0]        writeback_go;
-  logic              rb2_valid;
   logic              rb2_hit;
   logic [127:0]      rb2_word;
 
@@ -225,6 +227,9 @@ module mpe_agg
   );
 
   // BANKS
+  logic              rb1_deferred;
+  logic              rb2_deferred;
+  logic [9:0]        rb2_node;
   logic [3:0]        bank_ce;
   logic [3:0]        bank_we;
   logic [3:0][7:0]   bank_addr;
@@ -233,6 +238,9 @@ module mpe_agg
   mpe_agg_arbiter u_arbiter (
     .rb1_valid       (rb1_valid),
     .rb1_node        (rb1_node),
+    .rb1_deferred    (rb1_deferred),
+    .rb2_deferred    (rb2_deferred),
+    .rb2_node        (rb2_node),
     .p2_need         (p2_need),
     .p2_read_request (p2_read_request),
     .p2_node         (stage_node[2]),
@@ -245,6 +253,7 @@ module mpe_agg
     .writeback_row   (writeback_row),
     .writeback_word  (writeback_word),
     .writeback_go    (writeback_go),
+    .bank_read       (bank_read),
     .bank_ce         (bank_ce),
     .bank_we         (bank_we),
     .bank_addr       (bank_addr),
@@ -263,22 +272,26 @@ module mpe_agg
   end
 
   // READ-BACK
+  logic         answer_valid;
   logic [127:0] answer;
 
   mpe_agg_readback u_readback (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .rb1_valid   (rb1_valid),
-    .rb1_node    (rb1_node),
-    .p5_valid    (stage_valid[5]),
-    .p5_node     (stage_node[5]),
-    .rb2_valid   (rb2_valid),
-    .p6_answered (p6_answered),
-    .p6_sum      (p6_sum),
-    .buffer_hit  (rb2_hit),
-    .buffer_word (rb2_word),
-    .bank_rdata  (bank_rdata),
-    .answer      (answer)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .rb1_valid    (rb1_valid),
+    .rb1_node     (rb1_node),
+    .rb1_deferred (rb1_deferred),
+    .p5_valid     (stage_valid[5]),
+    .p5_node      (stage_node[5]),
+    .rb2_deferred (rb2_deferred),
+    .rb2_node     (rb2_node),
+    .p6_answered  (p6_answered),
+    .p6_sum       (p6_sum),
+    .buffer_hit   (rb2_hit),
+    .buffer_word  (rb2_word),
+    .bank_rdata   (bank_rdata),
+    .answer_valid (answer_valid),
+    .answer       (answer)
   );
 
   // OUTPUT PINS
@@ -291,8 +304,8 @@ module mpe_agg
     end else begin
       edge_credit <= pop;
       edge_done <= stage_valid[6];
-      rb_data_valid <= rb2_valid;
-      if (rb2_valid) begin
+      rb_data_valid <= answer_valid;
+      if (answer_valid) begin
         rb_data <= answer;
       end
     end

@@ -63,12 +63,13 @@ module mpe_agg_buffer (
   assign p6_slot = p6_has_entry ? p6_hit : alloc;
   assign p6_new = p6_store & !p6_has_entry;
 
-  // An entry that P6 takes now for the node of P5 is found in the next cycle too.
+  // Two edges to one node are never next to each other in P4..P6, since P3 waits between
+  // them, so the entry found in P5 is the one that the edge meets in P6.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p6_hit <= 8'd0;
     end else begin
-      p6_hit <= hit[5] | (same[5][6] ? p6_slot : 8'd0);
+      p6_hit <= hit[5];
     end
   end
 
@@ -110,8 +111,8 @@ module mpe_agg_buffer (
   end
 
   // READ PORTS
-  // The read-back compare is made in the bank-read cycle. No edge of the node is in flight
-  // then, so the entry found stays as it is for the answer cycle.
+  // The read-back compare is made in the request's first cycle. No edge of the node is in
+  // flight then, so the entry found stays as it is for the capture cycle, which frees it.
   logic [7:0] rb2_match;
 
   always_ff @(posedge clk) begin
@@ -144,7 +145,7 @@ module mpe_agg_buffer (
 
   assign freed = rb2_match | written[0] | written[1] | written[2] | written[3];
   assign pin_next = hit[0] | hit[1] | hit[2] | hit[3] | hit[4] | hit[5];
-  assign new_pinned = same[0][6] | same[1][6] | same[2][6] | same[3][6] | same[4][6] | same[5][6];
+  assign new_pinned = same[0][6] | same[1][6] | same[2][6] | same[3][6] | same[4][6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

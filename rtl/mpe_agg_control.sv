@@ -16,10 +16,12 @@ module mpe_agg_control (
   // combining buffer
   input  logic [7:0]      entry_valid,
   input  logic [7:0]      p6_slot,
+  input  logic [3:0]      writeback_valid,
 
   // bank arbitration
   input  logic            p2_blocked,
   input  logic            p6_granted,
+  input  logic [3:0]      bank_read,
 
   // read-back
   input  logic            p6_answered,
@@ -95,9 +97,15 @@ module mpe_agg_control (
 
   // ENTRY RESERVE
   // A new edge enters P1 only if the free entries exceed the edges in P1..P6, so that every
-  // edge in flight can still take an entry at P6.
+  // edge in flight can still take an entry at P6. With exactly as many, one write-back
+  // candidate whose bank no read takes is enough, because it is written back now or the P6
+  // sum takes its bank and needs no entry. At full rate one entry is in use, so without the
+  // second case a read-back on the bank of that entry would cost an edge. The counts come
+  // from flops, and only the candidate test waits for the bank requests.
   logic [3:0] free_entries;
   logic [3:0] edges_in_flight;
+  logic       spare;
+  logic       leaving;
   logic       room;
 
   always_comb begin
@@ -111,7 +119,9 @@ module mpe_agg_control (
     end
   end
 
-  assign room = (free_entries > edges_in_flight);
+  assign spare = (free_entries > edges_in_flight);
+  assign leaving = (free_entries == edges_in_flight) & (|(writeback_valid & ~bank_read));
+  assign room = spare | leaving;
   assign pop = head_valid & !p1_hold & room;
 
   // P1 TAG COMPARE
@@ -192,10 +202,14 @@ module mpe_agg_control (
     end
   end
 
+  // The operand is zero while the edge takes the sum of the edge two ahead at P4.
+  logic p3_select;
+
+  assign p3_select = !p3_first & !p3_forward;
   assign use_first = p3_first;
-  assign use_sum = !p3_first & p3_sum;
-  assign use_buffer = !p3_first & !p3_sum & (|p3_buffer);
-  assign use_bank = !p3_first & !p3_sum & !(|p3_buffer);
+  assign use_sum = p3_select & p3_sum;
+  assign use_buffer = p3_select & !p3_sum & (|p3_buffer);
+  assign use_bank = p3_select & !p3_sum & !(|p3_buffer);
   assign p3_entry = p3_buffer;
 
   // P4 AND P5
@@ -215,10 +229,10 @@ module mpe_agg_control (
 
   // P6 DESTINATION
   // Decided one stage early to keep the bank request shallow. P0 stands in for the edge
-  // that may enter P1 in the same cycle.
+  // that may enter P1 in the same cycle. P4 never holds the node of P5, since P3 waits.
   logic p5_keep;
 
-  assign p5_keep = (|hit[5]) | same[0][5] | same[1][5] | same[2][5] | same[3][5] | same[4][5] | same[5][6];
+  assign p5_keep = (|hit[5]) | same[0][5] | same[1][5] | same[2][5] | same[3][5];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -33,8 +33,8 @@ module mpe_agg_lane (
   localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
 
   // P1 MULTIPLY
-  // Every lane keeps its own coefficient and forward select (the keep stops synthesis from
-  // merging the copies), so that each fans out to one lane only.
+  // Every lane registers its own coefficient and forward select, so that each fans out to one
+  // lane only. The copies stay apart because the flow keeps the lane hierarchy.
   logic [15:0] p1_feature;
   logic [15:0] p1_coef;
   logic [31:0] product;
@@ -45,7 +45,6 @@ module mpe_agg_lane (
     end
   end
 
-  (* keep *)
   always_ff @(posedge clk) begin
     if (p1_load) begin
       p1_coef <= head_coef;
@@ -93,10 +92,10 @@ module mpe_agg_lane (
 
   // P4 AND P5 ADD
   // The sum of the edge two ahead is in the adder's output register while this edge is in P4.
+  // The operand register holds zero then, so the select needs no inversion.
   logic        p4_forward;
   logic [31:0] addend;
 
-  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p4_forward <= 1'b0;
@@ -105,7 +104,7 @@ module mpe_agg_lane (
     end
   end
 
-  assign addend = p4_forward ? sum : p4_operand;
+  assign addend = p4_operand | ({32{p4_forward}} & sum);
 
   mpe_fp32_add u_add (
     .clk   (clk),

@@ -8,9 +8,9 @@ module mpe_broadcast
   input  logic                    clk,
   input  logic                    rst_n,
 
+  input  logic                    ready,          // count walk done
   input  logic                    pop,
   input  logic [MESSAGE_BITS-1:0] stage_data,
-  input  logic                    count_valid,
   input  logic                    count_send,
   input  logic                    count_first,
   input  logic                    count_drop,     // returns the credit of a dropped message
@@ -30,7 +30,14 @@ module mpe_broadcast
 
   // BROADCAST REGISTER
   // Nothing sits between these flops and the partition pins, because the wire takes the cycle.
-  // The payload loads on every message and only the valid bit waits for the count.
+  // The payload loads on every message and only the valid bit waits for the count. Its load
+  // enable has a flop of its own, so the wide fanout stays off the count stage's done path.
+  logic load;
+
+  always_ff @(posedge clk) begin
+    load <= pop;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       edge_valid <= 1'b0;
@@ -40,7 +47,7 @@ module mpe_broadcast
   end
 
   always_ff @(posedge clk) begin
-    if (count_valid) begin
+    if (load) begin
       edge_first <= count_first;
       edge_node <= stage_data[NODE_BITS-1:0];
       edge_coef <= stage_data[25:10];
@@ -49,7 +56,7 @@ module mpe_broadcast
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_slice
     always_ff @(posedge clk) begin
-      if (count_valid) begin
+      if (load) begin
         edge_feat[p] <= stage_data[26 + SLICE_BITS*p +: SLICE_BITS];
       end
     end
@@ -67,7 +74,8 @@ module mpe_broadcast
 
   // PARTITION CREDITS AND DONE COUNTS
   // A credit is taken when the ingress pops, one cycle before the count stage decides to send,
-  // and a dropped message gives it back.
+  // and a dropped message gives it back. The counts stay at their reset values during the walk,
+  // because a partition leaves reset later and may still pulse from before a short core reset.
   logic [PARTITIONS-1:0] credit_in;
   logic [PARTITIONS-1:0] done_in;
   logic [2:0]            credits [PARTITIONS];
@@ -82,7 +90,7 @@ module mpe_broadcast
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !ready) begin
       credit_in <= '0;
       done_in <= '0;
       credit_ok <= 1'b1;
@@ -102,13 +110,22 @@ module mpe_broadcast
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int p = 0; p < PARTITIONS; p++) begin
-        assert (credits[p] <= 3'(AGG_FIFO_DEPTH))
-          else $error("partition %0d returned more credits than it holds", p);
-      end
+  // Simulation only. The flag is set by the first reset, so a random start is not judged.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_check
+    logic [2:0] held;
+
+    assign held = credits[p];
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) held <= 3'(AGG_FIFO_DEPTH))
+      else $error("partition %0d returned more credits than it holds", p);
   end
 
 endmodule

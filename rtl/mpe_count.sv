@@ -10,7 +10,6 @@ module mpe_count
   input  logic [NODE_BITS-1:0] head_node_next,
   output logic                 register_slot,
 
-  output logic                 count_valid,    // message in the count stage
   output logic [NODE_BITS-1:0] count_node,
   output logic                 count_send,     // broadcast it
   output logic                 count_first,
@@ -178,7 +177,7 @@ module mpe_count
   end
 
   // COUNT STAGE
-  // The read of this cycle's node was issued last cycle, while the write stage and the older
+  // The read of this cycle's node was started last cycle, while the write stage and the older
   // write were still ahead of it, so both are forwarded by field.
   logic [31:0] stored;
   logic        near_arrived;
@@ -241,7 +240,6 @@ module mpe_count
     end
   end
 
-  assign count_valid = stage_message;
   assign count_node = stage_node;
   assign count_send = stage_message && !drop;
   assign count_first = first;

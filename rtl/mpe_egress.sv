@@ -98,11 +98,16 @@ module mpe_egress
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(credit_in && (&credits)))
-        else $error("output credit count overflow");
+  // Simulation only. The flag is set by the first reset, so a random start is not judged.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(credit_in && (&credits)))
+    else $error("output credit count overflow");
 
 endmodule

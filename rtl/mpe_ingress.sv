@@ -44,8 +44,6 @@ module mpe_ingress
     end
   end
 
-  assign write = pin_valid && ready;
-
   // BUFFER
   logic [MESSAGE_BITS-1:0]  entry [INGRESS_DEPTH];
   logic [POINTER_BITS-1:0]  write_pointer;
@@ -54,8 +52,14 @@ module mpe_ingress
   logic [INGRESS_DEPTH-1:0] stage_select;      // entry popped last cycle
   logic [POINTER_BITS:0]    count;
   logic [POINTER_BITS:0]    count_next;
+  logic                     full;
   logic                     head_valid;
   logic                     holds_one;         // exactly one entry
+
+  // A message that finds all entries held came without a credit. It is dropped, because the
+  // write pointer then points at the head, which may also be leaving for the count stage.
+  assign full = (count == (POINTER_BITS+1)'(INGRESS_DEPTH));
+  assign write = pin_valid && ready && !full;
 
   always_ff @(posedge clk) begin
     if (write) begin
@@ -154,13 +158,19 @@ module mpe_ingress
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n && write) begin
-      assert (count < (POINTER_BITS+1)'(INGRESS_DEPTH))
-        else $error("ingress buffer overflow: message without credit");
-      assert (!(write && stage_select[write_pointer]))
-        else $error("ingress entry overwritten in its count stage");
+  // Simulation only. The flag is set by the first reset, so a random start is not judged.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count <= (POINTER_BITS+1)'(INGRESS_DEPTH))
+    else $error("ingress entry count %0d out of range", count);
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write && pop && read_select[write_pointer]))
+    else $error("ingress entry overwritten as it leaves for the count stage");
 
 endmodule

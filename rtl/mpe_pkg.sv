@@ -15,7 +15,7 @@ package mpe_pkg;
 
   // TEST
   localparam int SCAN_AGG_CHAINS = 4;
-  localparam int SCAN_TOP_CHAINS = 7;
+  localparam int SCAN_TOP_CHAINS = 9;
   localparam int SCAN_TILE_CHAINS = PARTITIONS * SCAN_AGG_CHAINS + SCAN_TOP_CHAINS;
 
 endpackage

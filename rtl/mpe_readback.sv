@@ -3,13 +3,14 @@ module mpe_readback
   import mpe_pkg::*;
 #(
   localparam int ANSWER_BITS = 32 * SLICE,
-  localparam int RB_LATENCY = 3            // rb_valid at the partition pins to rb_data_valid
+  localparam int RB_LATENCY = 4            // rb_valid at the partition pins to rb_data_valid
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   ready,          // count walk done
 
-  input  logic                   issue,
-  input  logic [NODE_BITS-1:0]   issue_node,
+  input  logic                   launch,
+  input  logic [NODE_BITS-1:0]   launch_node,
   output logic                   capture,
 
   output logic                   rb_valid,
@@ -28,13 +29,13 @@ module mpe_readback
     if (!rst_n) begin
       rb_valid <= 1'b0;
     end else begin
-      rb_valid <= issue;
+      rb_valid <= launch;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      rb_node <= issue_node;
+    if (launch) begin
+      rb_node <= launch_node;
     end
   end
 
@@ -80,11 +81,17 @@ module mpe_readback
   assign capture = vec_valid;
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (rb_data_valid == {PARTITIONS{answer}})
-        else $error("read-back answer %b outside its cycle", rb_data_valid);
+  // Simulation only. The flag is set by the first reset, so a random start is not judged.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  // The partitions leave reset a cycle after the top, so the check also waits for the walk.
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || !ready) rb_data_valid == {PARTITIONS{answer}})
+    else $error("read-back answer %b outside its cycle", rb_data_valid);
 
 endmodule

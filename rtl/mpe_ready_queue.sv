@@ -13,8 +13,8 @@ module mpe_ready_queue
   input  logic [7:0]           done_count [PARTITIONS],
 
   input  logic                 vec_free,
-  output logic                 issue,
-  output logic [NODE_BITS-1:0] issue_node,
+  output logic                 launch,
+  output logic [NODE_BITS-1:0] launch_node,
   input  logic                 capture,         // head read back, leaves the queue
 
   input  logic                 pop,             // ingress head enters the count stage
@@ -34,7 +34,7 @@ module mpe_ready_queue
   logic [ENTRIES-1:0]    head_select;     // one-hot
   logic [ENTRIES-1:0]    tail_select;     // one-hot
   logic [COUNT_BITS-1:0] count;
-  logic                  issued;          // head read-back in flight
+  logic                  launched;        // head read-back in flight
 
   logic [ENTRIES-1:0]    leave;
   logic [ENTRIES-1:0]    enter;
@@ -80,7 +80,7 @@ module mpe_ready_queue
       head_select <= {{(ENTRIES-1){1'b0}}, 1'b1};
       tail_select <= {{(ENTRIES-1){1'b0}}, 1'b1};
       count <= '0;
-      issued <= 1'b0;
+      launched <= 1'b0;
     end else begin
       if (capture) begin
         head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
@@ -89,28 +89,28 @@ module mpe_ready_queue
         tail_select <= {tail_select[ENTRIES-2:0], tail_select[ENTRIES-1]};
       end
       count <= count + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, capture};
-      if (issue) begin
-        issued <= 1'b1;
+      if (launch) begin
+        launched <= 1'b1;
       end else if (capture) begin
-        issued <= 1'b0;
+        launched <= 1'b0;
       end
     end
   end
 
-  // READ-BACK ISSUE
+  // READ-BACK START
   logic [ENTRIES-1:0] complete;
   logic               head_complete;
 
   always_comb begin
-    issue_node = '0;
+    launch_node = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       complete[i] = valid[i] && (&written[i]);
-      issue_node = issue_node | (node[i] & {NODE_BITS{head_select[i]}});
+      launch_node = launch_node | (node[i] & {NODE_BITS{head_select[i]}});
     end
   end
 
   assign head_complete = |(complete & head_select);
-  assign issue = head_complete && !issued && vec_free;
+  assign launch = head_complete && !launched && vec_free;
 
   // INGRESS CHECKS
   // Both flags are formed for the next cycle from the next head node and the next queue, so
@@ -148,13 +148,19 @@ module mpe_ready_queue
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!push || !(&valid))
-        else $error("ready queue overflow");
-      assert (!capture || (issued && |(valid & head_select)))
-        else $error("read-back capture without a request");
+  // Simulation only. The flag is set by the first reset, so a random start is not judged.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || !(&valid))
+    else $error("ready queue overflow");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !capture || (launched && |(valid & head_select)))
+    else $error("read-back capture without a request");
 
 endmodule

@@ -73,7 +73,7 @@ module mpe_regs (
     end
   end
 
-  assign start = (state == IDLE) && requested && !stale && reg_rst_n_core && cnt_ready;
+  assign start = (state == IDLE) && requested && !stale && reg_rst_n_core;
 
   // The kind and address drive the count and weight requests, so they start known after a reset.
   always_ff @(posedge clk) begin
@@ -99,6 +99,8 @@ module mpe_regs (
   logic select_count;
   logic select_weight;
   logic weight_even_write;
+  logic walk_wait;
+  logic abandoned;
 
   assign select_ctrl = (access_addr == 12'h000);
   assign select_status = (access_addr == 12'h001);
@@ -107,14 +109,18 @@ module mpe_regs (
   assign select_weight = (access_addr[11:8] == 4'h8);
   assign weight_even_write = select_weight && access_we && !access_addr[0];
 
+  // Count and weight accesses wait in DECODE for the count walk, while CTRL, STATUS and DROPPED
+  // are served during it, so STATUS.READY can read 0.
+  assign walk_wait = (select_count || select_weight) && !cnt_ready;
+
   // SEQUENCE
-  // An access always completes once started. If its request fell meanwhile (a reset of the
-  // reg_clk side), it ends without raising done, because a done left high would answer the
-  // next request.
+  // A started access completes unless a register reset drops it while it waits for the walk. If
+  // its request fell meanwhile (a reset of the reg_clk side), it ends without raising done,
+  // because a done left high would answer the next request.
   logic withdrawn;
   logic finished;
 
-  assign finished = ((state == DECODE) && !select_count && !(select_weight && !weight_even_write))
+  assign finished = ((state == DECODE) && !walk_wait && !select_count && !(select_weight && !weight_even_write))
                  || ((state == COUNT) && cnt_ack)
                  || ((state == WEIGHT) && wgt_ack);
 
@@ -127,6 +133,9 @@ module mpe_regs (
       withdrawn <= 1'b1;
     end
   end
+
+  // A register reset drops an access that still waits for the walk, as if it had never started.
+  assign abandoned = (state == DECODE) && walk_wait && (withdrawn || !requested || !reg_rst_n_core);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -142,10 +151,12 @@ module mpe_regs (
           end
         end
         DECODE: begin
-          if (select_count) begin
+          if (abandoned) begin
+            state <= IDLE;
+          end else if (select_count && !walk_wait) begin
             state <= COUNT;
             cnt_req <= 1'b1;
-          end else if (select_weight && !weight_even_write) begin
+          end else if (select_weight && !weight_even_write && !walk_wait) begin
             state <= WEIGHT;
             wgt_req <= 1'b1;
           end
@@ -218,7 +229,7 @@ module mpe_regs (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       held_even <= 32'd0;
-    end else if ((state == DECODE) && weight_even_write) begin
+    end else if ((state == DECODE) && weight_even_write && !walk_wait) begin
       held_even <= access_wdata;
     end
   end

@@ -1,4 +1,4 @@
-// Abovyan-MPE message-passing tile: four aggregation partitions and the shared top.
+// Abovyan-MPE message-passing tile: four aggregation partitions and the top datapath.
 module mpe_tile
   import mpe_pkg::*;
 (
@@ -94,7 +94,6 @@ module mpe_tile
   );
 
   // EDGE COUNTS
-  logic                 count_valid;
   logic [NODE_BITS-1:0] count_node;
   logic                 count_send;
   logic                 count_first;
@@ -114,7 +113,6 @@ module mpe_tile
     .head_valid_next (head_valid_next),
     .head_node_next  (head_node_next),
     .register_slot   (register_slot),
-    .count_valid     (count_valid),
     .count_node      (count_node),
     .count_send      (count_send),
     .count_first     (count_first),
@@ -143,9 +141,9 @@ module mpe_tile
   mpe_broadcast u_broadcast (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .ready       (count_ready),
     .pop         (pop),
     .stage_data  (stage_data),
-    .count_valid (count_valid),
     .count_send  (count_send),
     .count_first (count_first),
     .count_drop  (cnt_drop),
@@ -163,8 +161,8 @@ module mpe_tile
 
   // READY QUEUE
   logic                 vec_free;
-  logic                 issue;
-  logic [NODE_BITS-1:0] issue_node;
+  logic                 launch;
+  logic [NODE_BITS-1:0] launch_node;
   logic                 capture;
 
   mpe_ready_queue u_ready_queue (
@@ -175,8 +173,8 @@ module mpe_tile
     .push_tag        (next_tag),
     .done_count      (done_count),
     .vec_free        (vec_free),
-    .issue           (issue),
-    .issue_node      (issue_node),
+    .launch          (launch),
+    .launch_node     (launch_node),
     .capture         (capture),
     .pop             (pop),
     .head_valid_next (head_valid_next),
@@ -198,8 +196,9 @@ module mpe_tile
   mpe_readback u_readback (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .issue         (issue),
-    .issue_node    (issue_node),
+    .ready         (count_ready),
+    .launch        (launch),
+    .launch_node   (launch_node),
     .capture       (capture),
     .rb_valid      (rb_valid),
     .rb_node       (rb_node),

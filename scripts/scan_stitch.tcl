@@ -40,7 +40,7 @@ foreach chain_spec $::env(SCAN_CHAINS) {
   lassign [split $chain_spec :] clock first count
   set flops {}
   foreach register [all_registers -clock [get_clocks $clock] -cells] {
-    set inst [$block findInst [get_full_name $register]]
+    set inst [sta::sta_to_db_inst $register]
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
   }
   dict set members $clock $flops
@@ -91,14 +91,14 @@ foreach chain_spec $::env(SCAN_CHAINS) {
     # STITCH
     set scan_in_net [port_net $block "scan_in\[$port_index\]"]
     set loads [$scan_in_net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set previous [output_net [[lindex $loads 0] getInst] Y]
     } elseif {[llength $loads] == 0} {
       set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port_index"]
       [$buffer findITerm A] connect $scan_in_net
       set previous [output_net $buffer Y]
       set head [lindex $order 0 2]
-      $buffer setLocation {*}[[$head getBBox] ll]
+      $buffer setLocation [[$head getBBox] xMin] [[$head getBBox] yMin]
       $buffer setPlacementStatus PLACED
     } else {
       error "Scan: scan_in\[$port_index\] already has loads"

@@ -2,7 +2,7 @@
 BUILD ?= build
 PYTHON ?= python3
 BENCH_DIR := $(BUILD)/bench/make
-BENCH_RUNS := workload updates random hotnode roundturn backpressure regport core_reset reg_reset stress
+BENCH_RUNS := workload updates random hotnode roundturn backpressure regport core_reset reg_reset stress arith buffer
 BENCH_RTL := rtl/mpe_pkg.sv $(filter-out rtl/mpe_pkg.sv,$(sort $(wildcard rtl/mpe_*.sv))) $(sort $(wildcard rtl/macros/*.sv))
 
 vectors:

@@ -4,7 +4,7 @@ module mpe_tile_tb;
 
   localparam int IN_WIDTH = 288;
   localparam int OUT_WIDTH = 80;
-  localparam int SCAN_CHAINS = 23;
+  localparam int SCAN_CHAINS = 25;
   localparam int INGRESS_DEPTH = 8;
   localparam int WALK_CYCLES = 128;
   localparam int CORE_GRACE = 6;             // core cycles for a reset to reach the ports
@@ -113,17 +113,32 @@ module mpe_tile_tb;
   int idle_cycles = 0;
   int sent = 0;
   int discarded_messages = 0;
-  int stall_cycles = 0;
+  int stall_cycles = 0;                     // in the first window, for the figures
+  int window_stalls = 0;
+  int windows_closed = 0;
   bit in_window = 1'b0;
   longint window_begin_cycle = -1;
   longint window_end_cycle = -1;
+  longint window_open_cycle = 0;
   int window_begin_sent = 0;
   int window_end_sent = 0;
+  int window_open_sent = 0;
   realtime window_begin_ns = 0;
   realtime window_end_ns = 0;
   bit hold = 1'b0;
   longint hold_until = -1;                   // a timed hold ends here
   bit trace_stalls = 1'b0;
+
+  // a message sent without a credit, which the tile must ignore
+  localparam int EXTRA_NONE = 0;
+  localparam int EXTRA_FULL = 1;             // all eight entries held
+  localparam int EXTRA_WALK = 2;             // after the core reset, before the first in_credit
+  localparam int EXTRA_RESET = 3;            // rst_n low
+  localparam int FULL_QUIET = 16;            // cycles without in_credit that show the entries held
+  int extra_when = EXTRA_NONE;
+  logic [IN_WIDTH-1:0] extra_data;
+  int extras_sent = 0;
+  int credit_quiet = 0;
 
   function automatic int router_credits();
     return credits + credit_due.size();
@@ -131,6 +146,7 @@ module mpe_tile_tb;
 
   always @(posedge clk) begin
     in_valid <= 1'b0;
+    credit_quiet = in_credit ? 0 : credit_quiet + 1;
     if (!rst_n) begin
       credits = 0;
       initial_run = 0;
@@ -168,15 +184,29 @@ module mpe_tile_tb;
         case (link_kind[0])
           KIND_BEGIN: begin
             in_window = 1'b1;
-            window_begin_cycle = cycle;
-            window_begin_sent = sent;
-            window_begin_ns = $realtime;
+            window_stalls = 0;
+            window_open_cycle = cycle;
+            window_open_sent = sent;
+            if (windows_closed == 0) begin
+              window_begin_cycle = cycle;
+              window_begin_sent = sent;
+              window_begin_ns = $realtime;
+            end
           end
           KIND_END: begin
             in_window = 1'b0;
-            window_end_cycle = cycle;
-            window_end_sent = sent;
-            window_end_ns = $realtime;
+            $display("window %0d [%s]: %0d messages in %0d cycles, %0d link stall cycles", windows_closed, section,
+                     sent - window_open_sent, cycle - window_open_cycle, window_stalls);
+            // the mark's number is the most stall cycles that the window may have, or -1 for no limit
+            if (link_gap[0] >= 0 && window_stalls > link_gap[0])
+              fail($sformatf("%0d link stall cycles in a window that allows %0d", window_stalls, link_gap[0]));
+            if (windows_closed == 0) begin
+              stall_cycles = window_stalls;
+              window_end_cycle = cycle;
+              window_end_sent = sent;
+              window_end_ns = $realtime;
+            end
+            windows_closed++;
           end
           KIND_HOLD: begin
             hold = 1'b1;
@@ -211,13 +241,32 @@ module mpe_tile_tb;
         end else begin
           idle_cycles++;
           if (in_window)
-            stall_cycles++;
+            window_stalls++;
           if (trace_stalls)
             $display("stall %s cycle %0d: no credit for node %0d, %0d credits in transit, %0d messages sent",
                      test, cycle, link_data[0][9:0], credit_due.size(), sent);
         end
       end else begin
         idle_cycles++;
+      end
+    end
+
+    if (extra_when != EXTRA_NONE) begin
+      bit go;
+      case (extra_when)
+        EXTRA_FULL: go = rst_n && !walk_credit_pending && credits == 0 && credit_due.size() == 0 && credit_quiet >= FULL_QUIET;
+        EXTRA_WALK: go = rst_n && walk_credit_pending && cycle - core_reset_end >= 8;
+        EXTRA_RESET: go = !rst_n && cycle - core_reset_start >= CORE_GRACE;
+        default: go = 1'b0;
+      endcase
+      if (go) begin
+        string moment;
+        moment = extra_when == EXTRA_FULL ? "entries full" : extra_when == EXTRA_WALK ? "count walk" : "core reset";
+        in_valid <= 1'b1;
+        in_data <= extra_data;
+        extras_sent++;
+        $display("note %s cycle %0d: message to node %0d sent without a credit (%s)", test, cycle, extra_data[9:0], moment);
+        extra_when = EXTRA_NONE;
       end
     end
   end
@@ -232,8 +281,51 @@ module mpe_tile_tb;
   int flits_seen = 0;
   int flits_discarded = 0;
 
+  // ALTERNATIVE OUTCOMES
+  // Where the interface leaves the order of two requests free, a group lists every outcome that it
+  // allows. Each flit and read of the group drops the alternatives that it contradicts.
+  localparam int GROUP_KEY = 1000;
+  int group_count[int];                      // alternatives of each group
+  int group_size[int];                       // flits of each alternative
+  bit group_alive[int];                      // group * GROUP_KEY + alternative
+  int group_fill[int];
+  logic [OUT_WIDTH-1:0] group_flit[int];     // (group * GROUP_KEY + alternative) * GROUP_KEY + flit
+  logic [31:0] group_value[int];             // the grouped read, per alternative
+
+  function automatic string group_survivors(int group);
+    string text = "";
+    for (int alternative = 0; alternative < group_count[group]; alternative++)
+      if (group_alive[group * GROUP_KEY + alternative])
+        text = {text, $sformatf(" %0d", alternative)};
+    return text;
+  endfunction
+
+  function automatic void group_check(int group, int slot, logic [31:0] value, bit is_read, logic [31:0] mask = '1);
+    int alive = 0;
+    for (int alternative = 0; alternative < group_count[group]; alternative++) begin
+      int key = group * GROUP_KEY + alternative;
+      if (!group_alive[key])
+        continue;
+      if (is_read ? (group_value[key] & mask) !== value : group_flit[key * GROUP_KEY + slot] !== out_data)
+        group_alive[key] = 1'b0;
+      else
+        alive++;
+    end
+    if (alive == 0)
+      fail(is_read ? $sformatf("read %08h fits no outcome that group %0d allows", value, group)
+                   : $sformatf("flit %020h (node %0d, index %0d) fits no outcome that group %0d allows",
+                               out_data, out_data[9:0], out_data[11:10], group));
+    else if (is_read || slot == group_size[group] - 1)
+      $display("note %s cycle %0d: group %0d fits alternatives%s", test, cycle, group, group_survivors(group));
+  endfunction
+
+  int expected_group[$];                     // -1, or the group of a placeholder
+  int expected_slot[$];
+
   task automatic check_flit();
     logic [OUT_WIDTH-1:0] expected;
+    int group;
+    int slot;
     flits_seen++;
     if (out_data[11:10] == 2'd0)
       update_cycle.push_back(cycle);
@@ -242,7 +334,11 @@ module mpe_tile_tb;
       return;
     end
     expected = expected_flits.pop_front();
-    if (out_data !== expected)
+    group = expected_group.pop_front();
+    slot = expected_slot.pop_front();
+    if (group >= 0)
+      group_check(group, slot, '0, 1'b0);
+    else if (out_data !== expected)
       fail($sformatf("flit of node %0d index %0d: expected %020h, seen %020h (node %0d, index %0d)",
                      expected[9:0], expected[11:10], expected, out_data, out_data[9:0], out_data[11:10]));
   endtask
@@ -294,6 +390,7 @@ module mpe_tile_tb;
   logic [31:0] reg_op_data[$];
   logic [31:0] reg_op_mask[$];
   logic [31:0] reg_op_other[$];
+  int reg_op_group[$];
 
   typedef enum int {REG_IDLE, REG_SETUP, REG_WAIT_ACK, REG_WAIT_DROP} reg_state_t;
   reg_state_t reg_state = REG_IDLE;
@@ -320,15 +417,18 @@ module mpe_tile_tb;
     void'(reg_op_data.pop_front());
     void'(reg_op_mask.pop_front());
     void'(reg_op_other.pop_front());
+    void'(reg_op_group.pop_front());
   endfunction
 
   // An idle requester puts the address out at once, so its request rises at the next reg_clk edge.
-  function automatic void reg_push(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] mask, logic [31:0] other);
+  function automatic void reg_push(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] mask, logic [31:0] other,
+                                   int group = -1);
     reg_op_write.push_back(write);
     reg_op_addr.push_back(address);
     reg_op_data.push_back(data);
     reg_op_mask.push_back(mask);
     reg_op_other.push_back(other);
+    reg_op_group.push_back(group);
     if (reg_state == REG_IDLE && reg_op_write.size() == 1 && reg_rst_n && reg_reset_left == 0) begin
       reg_present();
       reg_state = REG_SETUP;
@@ -390,7 +490,9 @@ module mpe_tile_tb;
               reg_writes++;
             end else begin
               reg_reads++;
-              if (((reg_rdata ^ reg_op_data[0]) & reg_op_mask[0]) != 0 && ((reg_rdata ^ reg_op_other[0]) & reg_op_mask[0]) != 0)
+              if (reg_op_group[0] >= 0)
+                group_check(reg_op_group[0], 0, reg_rdata & reg_op_mask[0], 1'b1, reg_op_mask[0]);
+              else if (((reg_rdata ^ reg_op_data[0]) & reg_op_mask[0]) != 0 && ((reg_rdata ^ reg_op_other[0]) & reg_op_mask[0]) != 0)
                 fail($sformatf("register read at %03h: expected %08h (mask %08h%s), seen %08h", reg_op_addr[0], reg_op_data[0],
                                reg_op_mask[0], reg_op_other[0] != reg_op_data[0] ? $sformatf(", or %08h", reg_op_other[0]) : "",
                                reg_rdata));
@@ -489,6 +591,8 @@ module mpe_tile_tb;
     core_reset_end = cycle + 1;
     walk_credit_pending = 1'b1;
     flits_discarded += expected_flits.size();
+    expected_group.delete();
+    expected_slot.delete();
     $display("note %s cycle %0d: core reset of %0d cycles, %0d flits and %0d messages of the old traffic discarded",
              test, cycle, length, expected_flits.size(), discarded_messages);
     expected_flits.delete();
@@ -532,8 +636,8 @@ module mpe_tile_tb;
 
   task automatic finish_run();
     finished = 1'b1;
-    $display("%s: %0d messages sent, %0d flits checked, %0d register reads and %0d writes, %0d accesses cut by reset",
-             test, sent, flits_seen, reg_reads, reg_writes, reg_aborted);
+    $display("%s: %0d messages sent, %0d without a credit, %0d flits checked, %0d register reads and %0d writes, %0d accesses cut by reset",
+             test, sent, extras_sent, flits_seen, reg_reads, reg_writes, reg_aborted);
     if (window_end_cycle > window_begin_cycle && window_begin_cycle >= 0) begin
       $display("link stall cycles %0d over %0d messages in the steady window", stall_cycles, window_end_sent - window_begin_sent);
       if (test == "workload") begin
@@ -578,6 +682,9 @@ module mpe_tile_tb;
     logic [31:0] data;
     logic [31:0] mask;
     logic [31:0] other;
+    int group;
+    int alternative;
+    logic [9:0] second;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -631,10 +738,79 @@ module mpe_tile_tb;
           link_gap.push_back(number);
           link_data.push_back({reserved, feature_table[index], coef, node});
         end
+        "burst": begin
+          // messages alternating between two nodes, all with one feature vector
+          count = $sscanf(line, "%s %d %h %h %h %d", command, number, node, second, coef, index);
+          check_fields(count, 6, line);
+          if (!feature_table.exists(index))
+            fail($sformatf("no feature vector %0d for %s", index, line));
+          for (int message_index = 0; message_index < number; message_index++) begin
+            link_kind.push_back(KIND_MESSAGE);
+            link_gap.push_back(0);
+            link_data.push_back({6'd0, feature_table[index], coef, message_index % 2 ? second : node});
+          end
+        end
+        "extra": begin
+          count = $sscanf(line, "%s %s %h %h %d", command, word, node, coef, index);
+          check_fields(count, 5, line);
+          if (!feature_table.exists(index))
+            fail($sformatf("no feature vector %0d for %s", index, line));
+          if (extra_when != EXTRA_NONE)
+            fail("a message without a credit is still waiting to be sent");
+          extra_data = {6'd0, feature_table[index], coef, node};
+          case (word)
+            "full": extra_when = EXTRA_FULL;
+            "walk": extra_when = EXTRA_WALK;
+            "reset": extra_when = EXTRA_RESET;
+            default: fail($sformatf("unknown moment in %s", line));
+          endcase
+        end
+        "group": begin
+          count = $sscanf(line, "%s %d %d", command, group, number);
+          check_fields(count, 3, line);
+          group_count[group] = number;
+          group_size[group] = 0;
+          for (int alternative_index = 0; alternative_index < number; alternative_index++) begin
+            group_alive[group * GROUP_KEY + alternative_index] = 1'b1;
+            group_fill[group * GROUP_KEY + alternative_index] = 0;
+          end
+        end
+        "alt_flit": begin
+          count = $sscanf(line, "%s %d %d %h", command, group, alternative, flit);
+          check_fields(count, 4, line);
+          group_flit[(group * GROUP_KEY + alternative) * GROUP_KEY + group_fill[group * GROUP_KEY + alternative]] = flit;
+          group_fill[group * GROUP_KEY + alternative]++;
+        end
+        "alt_value": begin
+          count = $sscanf(line, "%s %d %d %h", command, group, alternative, data);
+          check_fields(count, 4, line);
+          group_value[group * GROUP_KEY + alternative] = data;
+        end
+        "group_flits": begin
+          count = $sscanf(line, "%s %d %d", command, group, number);
+          check_fields(count, 3, line);
+          group_size[group] = number;
+          for (int alternative_index = 0; alternative_index < group_count[group]; alternative_index++)
+            if (group_fill[group * GROUP_KEY + alternative_index] != number)
+              fail($sformatf("alternative %0d of group %0d has %0d flits, not %0d", alternative_index, group,
+                             group_fill[group * GROUP_KEY + alternative_index], number));
+          for (int slot = 0; slot < number; slot++) begin
+            expected_flits.push_back('0);
+            expected_group.push_back(group);
+            expected_slot.push_back(slot);
+          end
+        end
+        "read_group": begin
+          count = $sscanf(line, "%s %d %h %h", command, group, address, mask);
+          check_fields(count, 4, line);
+          reg_push(1'b0, address[11:0], 32'h0, mask, 32'h0, group);
+        end
         "flit": begin
           count = $sscanf(line, "%s %h", command, flit);
           check_fields(count, 2, line);
           expected_flits.push_back(flit);
+          expected_group.push_back(-1);
+          expected_slot.push_back(0);
         end
         "mark": begin
           number = 0;
@@ -740,6 +916,8 @@ module mpe_tile_tb;
       repeat (200) @(posedge clk);
       if (expected_flits.size() != 0)
         fail($sformatf("%0d expected flits never came", expected_flits.size()));
+      if (extra_when != EXTRA_NONE)
+        fail("a message without a credit was never sent, since its moment never came");
       if (flits_discarded == 0 && sent != 0 && flits_seen == 0)
         fail("no flit was seen");
       finish_run();

@@ -21,6 +21,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -51,3 +52,12 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(MPE_ROOT)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk:0:4
+export PRE_DETAIL_PLACE_TCL = $(MPE_ROOT)/scripts/release_hold_room.tcl
+
+# CLOCK TREE
+# Timing repair waits for the port budgets that follow the built tree. The hold margin covers what
+# flat timing adds over the block alone.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MPE_ROOT)/flow/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15

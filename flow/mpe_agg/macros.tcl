@@ -39,7 +39,7 @@ foreach name $banks x $columns orientation $orientations {
 
 # HOLD ROOM
 # Every bank input needs a few delay cells at the fast corner. A strip in front of each pin edge is held
-# to half density during placement, so that those cells find room next to the pins.
+# to half density during global placement, so that those cells find room next to the pins.
 set strip 6.0
 set halo $::env(MACRO_ROWS_HALO_X)
 foreach name $banks orientation $orientations {

@@ -2,14 +2,18 @@
 # Each VSS and VDD pair of M6 straps takes the two tracks of a pair that the partition owns, one track
 # wide (0.032 um, the only width of the M6 width table that fits), so the third track stays free for the
 # top. pdngen only vias inside the crossing of two straps, where no V5 cut meets its enclosure on a
-# single-track strap, so the straps, two VIA56 cuts at each M5 crossing and the pins are drawn here.
+# single-track strap, so the straps, two cuts of the kit's VIA56 at each M5 crossing and the pins are
+# drawn here. The cuts go in as a block copy of VIA56, which the grid checker follows.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
-set via [$tech findVia VIA56]
+set via [odb::dbVia_create $block VIA56_STRAP]
+foreach box [[$tech findVia VIA56] getBoxes] {
+  odb::dbBox_create $via [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 set half_width [expr {round(0.016 * $units)}]
 set cut_offset [expr {round(0.029 * $units)}]
 set period [expr {round(0.192 * $units)}]
@@ -33,16 +37,21 @@ foreach net_name {VSS VDD} track_offset {0 0.064} {
   $pin setIoType INOUT
   set count 0
   for {set y [expr {$first + round($track_offset * $units)}]} {$y + $half_width <= [$core yMax]} {incr y $pitch} {
-    odb::dbSBox_create $wire $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
-    set shape [odb::dbBPin_create $pin]
-    odb::dbBox_create $shape $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
-    $shape setPlacementStatus FIRM
+    set crossings {}
     foreach strap $straps {
       lassign $strap x low high
-      if {$y - $half_width < $low || $y + $half_width > $high} continue
+      if {$y - $half_width >= $low && $y + $half_width <= $high} { lappend crossings $x }
+    }
+    if {![llength $crossings]} continue
+
+    odb::dbSBox_create $wire $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
+    foreach x $crossings {
       odb::dbSBox_create $wire $via [expr {$x - $cut_offset}] $y STRIPE
       odb::dbSBox_create $wire $via [expr {$x + $cut_offset}] $y STRIPE
     }
+    set shape [odb::dbBPin_create $pin]
+    odb::dbBox_create $shape $m6 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}]
+    $shape setPlacementStatus FIRM
     incr count
   }
   puts "Power: $count M6 straps on $net_name"

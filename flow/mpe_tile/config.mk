@@ -1,0 +1,63 @@
+MPE_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+AGG_RESULTS = $(WORK_HOME)/results/asap7/mpe_agg/base
+
+export PLATFORM = asap7
+export DESIGN_NAME = mpe_tile
+export DESIGN_NICKNAME = mpe_tile
+
+# SOURCES
+# The partition is hardened: its Liberty view stands in for its RTL, which is left out here.
+export VERILOG_FILES = $(MPE_ROOT)/rtl/mpe_pkg.sv \
+                       $(filter-out %/mpe_pkg.sv %/mpe_bank_ram.sv $(MPE_ROOT)/rtl/mpe_agg%,$(sort $(wildcard $(MPE_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(MPE_ROOT)/constraints/mpe_tile.sdc
+export MPE_SDC = $(SDC_FILE)
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(AGG_RESULTS)/mpe_agg.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(AGG_RESULTS)/mpe_agg_slow.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/mpe_agg_slow.lib,$(ADDITIONAL_LIBS)) $(AGG_RESULTS)/mpe_agg_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(MPE_ROOT)/flow/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# FLOORPLAN
+# A square die of 316.832 um: two partition columns of 150.768 um with an 11.976 um channel, and two rows
+# of 129.6 um with an 11.968 um channel below a 44 um strip, margins of about 1.66 um. Partition origins
+# sit on the M5 and M6 track grids, so that their pins and free M6 tracks line up with the top's tracks.
+export DIE_AREA = 0 0 316.832 316.832
+export CORE_AREA = 0.432 0.54 316.4 316.29
+export MPE_FLOW_DIR = $(MPE_ROOT)/flow
+export FOOTPRINT_TCL = $(MPE_ROOT)/flow/mpe_tile/pins.tcl
+export POST_FLOORPLAN_TCL = $(MPE_ROOT)/scripts/scan_replace.tcl
+export SCAN_SKIP = *u_sync*stage1*
+export MACRO_PLACEMENT_TCL = $(MPE_ROOT)/flow/mpe_tile/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(MPE_ROOT)/flow/mpe_tile/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(MPE_ROOT)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk:16:8 reg_clk:24:1
+
+# CLOCK TREE
+# Timing repair waits for the port budgets that follow the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MPE_ROOT)/flow/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,35 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails and M5/M6 straps serve the strip and the channels. M7 straps cross the whole tile and pick up the
+# partitions' M6 pins; M8 and M9 carry power only, as a mesh with the tile's supply pins on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts of a default array stand 34 nm apart, under the 45 nm that the kit's deck asks.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 cuts of a default array break the deck's spacing, so the pitch is widened.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITIONS
+# The core grid's M7 straps cross each partition and take vias down to its M6 supply pins.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mpe_agg -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# STRIP MACROS
+# The count and weight macros have their supply stripes on M4, under the core grid's M5 straps.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram7_128x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}

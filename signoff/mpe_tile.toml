@@ -1,0 +1,90 @@
+include = "signoff/mpe_tile.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/mpe_tile/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mpe_tile/base/6_final.odb"
+gds = "build/flow/results/asap7/mpe_tile/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = "rtl/macros/fakeregfile_128x64.sv"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = "rtl/macros/fakeram7_128x64.sv"
+
+[[macro]]
+name = "fakeram_256x128"
+model = "rtl/macros/fakeram_256x128.sv"
+
+[[macro]]
+name = "mpe_agg"
+lef = "build/flow/results/asap7/mpe_agg/base/mpe_agg.lef"
+gds = "build/flow/results/asap7/mpe_agg/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/mpe_agg/base/mpe_agg_slow.lib", typical = "build/flow/results/asap7/mpe_agg/base/mpe_agg_typical.lib", fast = "build/flow/results/asap7/mpe_agg/base/mpe_agg_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mpe_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpe_tile.sdc"]
+
+# PORTS
+# Scan pins are held steady outside shift. Their paths are still timed at the core clock in func mode,
+# against the clock edge with no outside budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops, clock gates take scan_en and the top's chains are stitched in the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asynchronous to the tile, enters through u_sync_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register port reset pin, synchronized into reg_clk by u_sync_reg_reset and into clk by u_sync_reg_reset_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both reset pins steady through shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport*core_req*"]
+reason = "register request level, held until the core's done returns, enters clk through u_regs.u_sync_req"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs*core_done*"]
+reason = "core done level, held until the request falls, enters reg_clk through u_regport.u_sync_done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport*core_we*", "u_regport*core_addr*", "u_regport*core_wdata*"]
+reason = "access held stable while the request level is high; the core samples it after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs*core_rdata*"]
+reason = "read data held while the done level is high; reg_rdata takes it after the synchronized done"
