@@ -49,10 +49,14 @@ module mpe_update (
 
   assign vec_free = !vector_busy[reserve_index];
 
+  // Each register is written under a constant index: Verilator reads a variable part-select on the
+  // left of an assignment wrongly once Yosys has rewritten it with a negative base.
   always_ff @(posedge clk) begin
-    if (vec_valid) begin
-      vector_data[256 * fill_index +: 256] <= vector_rounded;
-      vector_node[10 * fill_index +: 10] <= vec_node;
+    for (int e = 0; e < 2; e++) begin
+      if (vec_valid && (fill_index == 1'(e))) begin
+        vector_data[256 * e +: 256] <= vector_rounded;
+        vector_node[10 * e +: 10] <= vec_node;
+      end
     end
   end
 
@@ -296,11 +300,15 @@ module mpe_update (
   assign result_entry = {stage2_buffer, stage2_cycle[5], stage2_cycle[0]};
 
   always_ff @(posedge clk) begin
-    if (result_write) begin
-      flit_payload[64 * result_entry +: 64] <= lane_result;
+    for (int e = 0; e < 8; e++) begin
+      if (result_write && (result_entry == 3'(e))) begin
+        flit_payload[64 * e +: 64] <= lane_result;
+      end
     end
-    if (start) begin
-      buffer_node[10 * buffer_index +: 10] <= vector_node[10 * use_index +: 10];
+    for (int e = 0; e < 2; e++) begin
+      if (start && (buffer_index == 1'(e))) begin
+        buffer_node[10 * e +: 10] <= vector_node[10 * use_index +: 10];
+      end
     end
   end
 

@@ -1135,6 +1135,27 @@ def run_arith(script):
                 script.message(node, coef=ONE, features=rounds[node][edge])
     script.sync()
 
+    # The same patterns in the update engine: a degree-one node carries pattern A in features 0
+    # to 6 and pattern B in 7 to 13, and set 1 adds them in order of j into the even and the odd
+    # outputs, so each MAC lane runs one pattern per node.
+    script.note("patterns_in_the_update_engine")
+    matrix = [[0] * model.FEATURES for _ in range(model.FEATURES)]
+    for output in range(model.FEATURES):
+        for j in range(ROUND_EDGES):
+            matrix[output][j + ROUND_EDGES * (output % 2)] = ONE
+    script.load_weights(1, matrix)
+    singles = [(11 * index + 900) % 1024 for index in range(64)]
+    for node in singles:
+        script.set_expected(node, 1)
+    script.write(model.REG_CTRL, 1)
+    script.sync()
+    for node in singles:
+        features = adder_pattern(rng, 0, tie=rng.random() < 0.25) + adder_pattern(rng, 0, tie=rng.random() < 0.25)
+        script.message(node, coef=ONE, features=features + [0, 0])
+    script.sync()
+    script.write(model.REG_CTRL, 0)
+    script.sync()
+
 
 def one_bank_rounds(script, nodes, active, tie_share):
     """Adder rounds of nodes in one bank, a few open at a time, so sums wait in the buffer while others complete.
