@@ -21,3 +21,17 @@ ci:
 	bash scripts/ci_steps.sh
 
 .PHONY: help ci
+
+# TOP NETLIST FOR CI
+# CI does not harden the partition, so the top is synthesized with the partition as a black box of its RTL
+# ports, in a variant of its own, for the early constraint check.
+TILE_CI_FILES = $(abspath rtl/mpe_pkg.sv) $(abspath $(filter-out rtl/mpe_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+TILE_CI_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeram7_128x64.lib fakeram_256x128.lib)
+flow-tile-synth-ci:
+	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) FLOW_VARIANT=ci SYNTH_BLACKBOXES=mpe_agg \
+		VERILOG_FILES="$(TILE_CI_FILES)" ADDITIONAL_LIBS="$(TILE_CI_LIBS)" synth
+	# OpenSTA reads no parameter list on an instance of a black box.
+	perl -0pe 's/\bmpe_agg #\(.*?\)\s*(u_agg\d)/mpe_agg $$1/gs' $(FLOW_WORK)/results/asap7/mpe_tile/ci/1_2_yosys.v \
+		> $(FLOW_WORK)/results/asap7/mpe_tile/ci/1_2_yosys_early.v
+
+.PHONY: flow-tile-synth-ci

@@ -5,7 +5,7 @@ Design review
 The plan was reviewed against the statement of work by reviewers who had no part in it. They
 worked concrete cases through it and reported only faults they could show, R1 to R9. The plan was
 fixed, and the architecture changes that followed were reviewed the same way, which gave S1 to
-S6. The runs named below are runs of ``mpe_tile_tb`` (``tb/``), and the models are the Murphi
+S7. The runs named below are runs of ``mpe_tile_tb`` (``tb/``), and the models are the Murphi
 models under ``model/``.
 
 .. list-table::
@@ -62,7 +62,7 @@ models under ``model/``.
        hit. P1 compares with P2 to P6 and the buffer, and P3 selects the adder output, P6, the
        entry or the bank. An entry is written back when its bank is free and can be reused in
        that cycle.
-     - pipeline model, random, hotnode
+     - pipeline model, random, hotnode, buffer
    * - R6
      - The 8-cycle bound to the accumulator write did not hold, since write-back had the lowest
        bank priority. A read-back timed from the stage list missed the third of three
@@ -92,9 +92,11 @@ models under ``model/``.
      - A partition of 24,000 cells was planned with four chains of 1,100 flops, but its planned
        registers come to about 2,600 flops, and the top's ``clk`` chains would hold about 5,000.
      - low
-     - Chains hold at most 1,000 flops, four per partition and six plus one at the top. If four
-       lanes give fewer than 24,000 cells, the planned size is corrected and no logic is added.
-     - first synthesis record in ``runs/``, scan shift script
+     - Chains hold at most 1,000 flops, and their number is set from the first synthesis: four
+       per partition, eight in ``clk`` and one in ``reg_clk`` at the top. The planned size
+       follows the first synthesis, and no logic is added or removed to reach a number
+       (``plan.rst``, Size and Test).
+     - runs "first synthesis, mpe_agg" and "first synthesis, mpe_tile", scan shift script
    * - S1
      - With writes and edge reads taking a bank in turn, evenly spread destinations ran at about
        800 edges per 1,000 cycles, because on such traffic the write of each sum at P6 meets the
@@ -102,7 +104,7 @@ models under ``model/``.
      - high
      - Fixed priority: read-back, P2 edge read, P6 write, buffer write-back. A write that loses
        takes or updates a buffer entry.
-     - workload, pipeline model
+     - workload, buffer, pipeline model
    * - S2
      - An edge four or five behind another to the same node had no valid operand. P1 had found
        the node in flight, so the edge skipped its bank read, but the earlier sum went to the
@@ -134,8 +136,8 @@ models under ``model/``.
      - Messages write only the arrived field and register writes only the expected field. The
        register write takes a slot in the count pipeline and is forwarded to the messages
        behind it.
-     - roundturn (expected count changed between edges). No run yet writes a count while
-       messages to its node are in the count stages.
+     - roundturn (expected count changed between edges), regport (COUNT written and read while
+       messages to its node pass the count stages)
    * - S6
      - The ready queue compared each partition's done count with a node's tag by a wrapping
        8-bit compare. A node that waited while more than 128 later edges passed looked unwritten
@@ -144,6 +146,19 @@ models under ``model/``.
      - One written flag per partition is set when the done count equals the tag and kept until
        the read-back.
      - backpressure (long output stalls), message model
+   * - S7
+     - At one edge per cycle on nodes in turn with a read-back every 64 edges, the workload run
+       measured 999.7 to 999.9 edges per 1,000 cycles. On such traffic one buffer entry is
+       always in use. A read-back that took the bank of that entry kept it a cycle longer, the
+       next sum took a second entry, and the reserve rule (admit only while the free entries
+       exceed the edges in P1 to P6) stopped P1 for a cycle, so an edge was lost.
+     - high
+     - P1 also admits when the free entries equal the edges in P1 to P6 and a write-back
+       candidate's bank has no read request in that cycle. The read-back reads its bank in a
+       two-cycle window, in the first cycle unless the P2 edge read wants the bank
+       (``plan.rst``, Accumulation and Read-back).
+     - workload (no link stall allowed), buffer. **Pending:** the pipeline model is being
+       updated to the new rule, and its result is to replace this sentence.
 
 The reviewers also recomputed budgets that held: the 144 x 122 um partition at 52% with
 3,517 um2 for cells, the 300 um outline, about 2,250 M7 tracks over each north partition against

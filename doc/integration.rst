@@ -26,8 +26,10 @@ Reset
 =====
 
 The router and the tile use one ``rst_n``, so both links restart empty. ``rst_n`` is asynchronous
-to the tile, is synchronized inside in two ``clk`` stages and must stay low for at least three
-``clk`` cycles. After a reset:
+to the tile and is synchronized inside in two ``clk`` stages. Each reset pin has the minimum pulse
+given in ``interface.rst``. The tile keeps running for the two synchronizer cycles after
+``rst_n`` falls, so an ``in_credit`` or ``out_valid`` pulse can still appear then. The router must
+ignore both while it is in reset. After a reset:
 
 - the router holds no input credits until the tile's first ``in_credit`` pulse, about 130 cycles
   after ``rst_n`` rises (the count walk),
@@ -69,12 +71,12 @@ In ``func`` mode ``scan_en`` and ``test_mode`` are held low.
 tile bits             chain                      clock
 ===================== ========================== ==========
 [4k+3:4k], k = 0 to 3 ``u_aggk`` chains 0 to 3   clk
-[21:16]               top chains 0 to 5          clk
-[22]                  top chain 6                reg_clk
+[23:16]               top chains 0 to 7          clk
+[24]                  top chain 8                reg_clk
 ===================== ========================== ==========
 
 The same bit of ``scan_in`` and ``scan_out`` belongs to one chain. Chains hold at most 1,000
-flops. Their lengths are to be filled from the first synthesis.
+flops, and their lengths from the first synthesis are given in ``plan.rst`` (Test).
 
 Power
 =====

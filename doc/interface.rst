@@ -33,8 +33,8 @@ reg_ack       out 1     reg_clk   south acknowledge
 reg_rdata     out 32    reg_clk   south read data, valid while ``reg_ack`` is high
 scan_en       in  1     static    south scan shift enable, low in ``func``
 test_mode     in  1     static    south test mode, low in ``func``
-scan_in       in  23    shift     south scan chain inputs
-scan_out      out 23    shift     south scan chain outputs
+scan_in       in  25    shift     south scan chain inputs
+scan_out      out 25    shift     south scan chain outputs
 ============= === ===== ========= ===== ===============================================
 
 A reset pin must stay low for at least three cycles of its clock.
@@ -78,9 +78,11 @@ count, and its result then leaves on the output link. A message to a node whose 
 zero is dropped and counted in DROPPED. The tile ignores the reserved bits and does not store
 them. The tile does not count the router's credits:
 
-- ``in_valid`` while the core is in reset or in the count walk is ignored,
-- ``in_valid`` while all eight entries are full is dropped, and the messages held are kept,
-- any other ``in_valid`` is taken as a message, and its credit is returned when it leaves.
+- ``in_valid`` while the core is in reset or in the count walk is ignored.
+- ``in_valid`` in cycle c is dropped if the buffer holds eight messages in cycle c+1. A message
+  counts as held until the end of the cycle in which it leaves for the count stages. The messages
+  held are unchanged, and no credit comes back for the dropped one.
+- Any other ``in_valid`` is taken as a message, and its credit is returned when it leaves.
 
 Output link
 ===========
@@ -132,8 +134,9 @@ synchronizer in ``reg_clk``. With the core idle, ``reg_ack`` therefore rises abo
 ``reg_clk`` cycles after ``reg_req`` and falls about two cycles after ``reg_req`` falls. A
 requester must not count on these figures and waits for the acknowledge.
 
-While the core is in reset or in the count walk, an access waits without an acknowledge and is
-performed after the walk.
+While the core is in reset, every access waits without an acknowledge. During the count walk
+that follows, CTRL, STATUS, DROPPED and unmapped addresses are served, and COUNT and WEIGHT
+accesses wait and are performed after the walk.
 
 Register map
 ============
@@ -155,7 +158,8 @@ address     name       access content
 other                  rw     reads 0, writes ignored, acknowledged
 =========== ========== ====== =================================================================
 
-Writes to STATUS are ignored. Since accesses wait for the walk, READY reads 1 through the port.
+Writes to STATUS are ignored. READY reads 0 from the core reset until the walk is done, about
+130 ``clk`` cycles after the reset ends, and 1 after that.
 
 A write of half 0 of a weight row is held in a register and leaves the row unchanged. A write of
 half 1 writes the whole row as {wdata, held word}. A read returns the half as stored in the row,
@@ -210,8 +214,11 @@ scan_out       out 4     scan chain outputs
 The top holds six credits per partition after reset (``AGG_FIFO_DEPTH``) and sends an edge to
 all four partitions in the same cycle, only when each holds a credit. ``rb_valid`` goes to all
 four partitions together, only for a node whose every edge each partition has reported by
-``edge_done`` and to which no edge is in flight. Each partition answers exactly three cycles after
+``edge_done`` and to which no edge is in flight. Each partition answers exactly four cycles after
 ``rb_valid`` is at its pins. Read-back has no flow control.
+
+From reset on, the edges that the top sends to a partition never exceed six plus the
+``edge_credit`` pulses that the partition has returned.
 
 Requests that meet
 ==================
@@ -223,8 +230,10 @@ Requests that meet
    * - case
      - outcome
    * - An edge read and a read-back of the same bank in one cycle.
-     - The read-back takes the bank and answers at its fixed time. The edge reads a cycle later.
-       No sum changes, since the two nodes differ.
+     - In the read-back's first cycle the edge read takes the bank, and the read-back reads it in
+       its second cycle. In the second cycle the read-back takes the bank, and the edge read
+       waits one cycle. The read-back answers at its fixed time in both cases, and no sum
+       changes, since the two nodes differ.
    * - The first edge of a node's next round while a read-back of the node is pending.
      - The edge waits at the ingress, with its credit, until the read-back data is captured in
        the top. It then starts a new sum with ``first`` and never joins the old one.
@@ -251,6 +260,8 @@ Requests that meet
      - WSET is sampled at the start of each node update. An update in progress keeps its set,
        and all four flits of a node come from one set. Which node is the first on the new set is
        free at the ports.
+   * - A message dropped for an expected count of zero in the cycle of a write to DROPPED.
+     - The drop is counted after the write clears the register, so DROPPED reads 1.
    * - ``in_valid`` without a credit, and the reserved ``in_data`` bits.
      - As given under Input link.
 
@@ -287,12 +298,14 @@ third edge of its clock after the pin falls and ends at the third edge after the
        rises or later.
      - Unaffected.
    * - ``reg_*``
-     - A request waits without an acknowledge and is performed after the walk, a second time if
-       the core had already performed it. A write of half 1 of a weight row then writes zero
-       into half 0, since the held word is cleared.
+     - A request waits without an acknowledge and is served as given under Register port, a
+       second time if the core had already performed it. A write of half 1 of a weight row then
+       writes zero into half 0, since the held word is cleared.
      - ``reg_ack`` low. ``reg_req`` is sampled again from the third ``reg_clk`` edge after
-       ``reg_rst_n`` rises. An access the core had started completes. A request still high after
-       the reset is performed, a second time if the core had already performed it.
+       ``reg_rst_n`` rises. An access the core had started completes, except a COUNT or WEIGHT
+       access that waits for the walk, which is dropped. A request still high after the reset is
+       performed, once after the walk if it had been dropped, and a second time if the core had
+       already performed it.
    * - registers and memories
      - CTRL.WSET, DROPPED, the held weight word and the arrived counts are cleared. Expected
        counts and weight rows are kept.

@@ -107,11 +107,11 @@ Broadcast
 
 A message leaving the count stage is loaded into one broadcast register stage, which drives the
 input register of all four partitions in one cycle through wire and buffers alone. The top sends
-only when each partition holds a credit, and it takes the credit when the ingress pops the message.
-The count stage never stalls, so a credit taken later, at the broadcast, could be spent twice by
-two messages in the count stages (finding 1 below).
-Each partition returns a credit for each edge that leaves its input FIFO, and a message dropped
-in the count stage returns its credits at once. The loop for one credit runs as follows.
+only when each partition holds a credit, and it spends the credit in the cycle the message leaves
+the ingress, before the count stages (finding 1 below). A message dropped in the count stage for
+an expected count of zero returns its credits two cycles after it left the ingress. Each
+partition returns a credit for each edge that leaves its input FIFO. The loop for one credit runs
+as follows.
 
 ===== ================================================================================
 cycle event
@@ -157,10 +157,11 @@ for one node happen in arrival order, and the sums are bit-exact against the mod
 
 Each bank does one access a cycle, in this priority:
 
-1. read-back read,
+1. read-back read in the second cycle of its window (Read-back),
 2. P2 edge read,
-3. P6 write,
-4. combining-buffer write-back.
+3. read-back read in the first cycle of its window,
+4. P6 write,
+5. combining-buffer write-back.
 
 The combining buffer has eight entries, each with a node tag, four FP32 sums and a valid bit. An
 edge in flight holds no entry. The sum in P6 goes as follows:
@@ -176,16 +177,21 @@ its node. A freed entry can be taken again in the same cycle. P1 compares agains
 it stands at the start of the cycle, so an entry must not be written back while P1 holds an edge
 of its node, or that edge would skip its bank read and find no operand in P3 (finding 3).
 
-P1 holds, and the partition's credits stop, while the free entries are fewer than the edges in
-P1 to P6 plus one, both counted at the start of the cycle and P1's own edge included. Every edge
-in flight can then find an entry at P6, and writes win the banks while P1 holds. The rule needs
-at least three entries. With two, an edge held in P1 keeps the entry of its node's previous sum
-from being written back, and the partition deadlocks (finding 2).
+P1 takes a new edge from P0 only in the following cases, with the entries and the edges in P1 to
+P6 counted at the start of the cycle:
+
+- the free entries exceed the edges in P1 to P6,
+- they are equal, and some write-back candidate's bank has no read request in this cycle. That
+  candidate is then either written back now, or the P6 sum takes its bank and needs no entry.
+
+When admission stops, the edge already in P1 moves on and the partition's credits stop. Every edge
+in flight can then still find an entry at P6.
 
 On evenly spread destinations in turn, the edge four behind a sum in P6 reads the same bank, so
-each sum takes an entry for one cycle and is written back in the next. One entry is busy in steady
-state, which is what the hold rule allows with six edges in flight. A read-back that
-takes the bank of the held entry or of the P2 read costs one edge cycle.
+each sum takes an entry for one cycle and is written back in the next, and one entry is always in
+use at full rate. The second case is needed because of that entry. Without it, a read-back that
+takes the bank of that entry keeps it a cycle longer, the next sum takes a second one, and the
+partition loses an edge cycle (review case S7).
 
 Partition input to accumulator write is seven stages, P0 to P6, against the limit of 8 cycles.
 
@@ -193,24 +199,32 @@ Read-back
 ---------
 
 The top sends ``rb_valid`` and ``rb_node`` to all four partitions together. A partition answers
-from P6, from the node's buffer entry (which it frees, since the next round starts with
-``first``) or from the bank, always three cycles after ``rb_valid`` reaches its pins. A sum in
-P6 for a node being read back is answered and not stored. The top cannot send a read-back that
-early, since it registers ``edge_done`` before it sets a written flag, so only the pipeline model
-reaches this path (finding 5). The read-back wins its bank and needs no flow
-control, and the ingress rule above keeps edges of the node away until the data is captured.
+from P6, from the node's buffer entry or from the bank, always at the same time after the request.
+The bank read has a window of two cycles. It takes the first cycle unless the P2 edge read wants
+the bank, and otherwise the second cycle, where it wins over the edge read. The read-back needs no
+flow control, and the ingress rule above keeps edges of the node away until the data is captured.
 
-===== =============================================
+===== ===========================================================================================
 cycle read-back stage
-===== =============================================
-0     top request register
-1     partition pin register
-2     bank read
-3     partition output register
-4     top capture register, 512 bits
-===== =============================================
+===== ===========================================================================================
+0     top request register, ``rb_valid`` at the partition pins
+1     partition pin register. ``rb_node`` is compared with P5 and the buffer. Bank rb_node[1:0]
+      is read now unless the P2 edge read, or the second-cycle read of the previous read-back,
+      wants that bank.
+2     the matching P6 sum or buffer entry is captured, or else the bank data read in cycle 1.
+      A buffer entry is freed, with no later write-back or update. A bank read deferred from
+      cycle 1 happens now and wins unconditionally. A P2 read of that bank holds for this one
+      cycle only.
+3     answer register: the captured value, or the bank data of a deferred read when P6 and the
+      buffer had no match
+4     partition output register, ``rb_data_valid`` and ``rb_data`` at the partition pins
+5     top capture register, 512 bits
+===== ===========================================================================================
 
-Request to captured data is five stages against the limit of 7.
+The entry is freed because the next round starts with ``first``, and a sum in P6 for the node is
+answered and not stored. The top cannot send a read-back that early, since it registers
+``edge_done`` before it sets a written flag, so only the pipeline model reaches the P6 answer
+(finding 5). Request to captured data is five cycles against the limit of 7.
 
 Node update
 -----------
@@ -303,21 +317,31 @@ wherever it is reported.
 Size
 ====
 
-``LANES`` is a parameter of ``mpe_agg`` and is 4, the value we build. The statement of work
-accepts two to four lanes, with one edge every two cycles at two. The planned register count
-below comes from the register list of this plan. If synthesis gives far fewer cells than
-planned, the planned size is corrected and no logic is added.
+``LANES`` is a parameter of ``mpe_agg`` and stays at 4. The statement of work accepts two lanes,
+which would bring a partition to about 24,000 cells but halve the edge rate to one edge every two
+cycles. The requirement of one edge message per cycle, and this specification's goal of 1000
+edges per 1,000 cycles in the workload run, need four. We therefore keep four lanes and correct
+the planned size to the measured one instead: about 33,600 cells per partition and 32,800 at the
+top, 167,000 in all before placement, against the estimate of 114,000. No logic is added or
+removed to reach a number.
 
-======================== ============= ============= ================== ==================
-level                    planned cells planned flops synthesized cells  synthesized flops
-======================== ============= ============= ================== ==================
-``mpe_agg`` (each)       24,000        2,600         (first synthesis)  (first synthesis)
-``mpe_tile`` (top only)  18,000        4,500         (first synthesis)  (first synthesis)
-tile                     114,000       14,900        (first synthesis)  (first synthesis)
-======================== ============= ============= ================== ==================
+================================ ========= ======= =========== =========== ======================
+level                            estimate  planned synthesized synthesized run
+                                 cells     flops   cells       flops
+================================ ========= ======= =========== =========== ======================
+``mpe_agg``, four lanes          24,000    2,600   31,747      2,892       first synthesis,
+                                                                           mpe_agg
+``mpe_agg``, read-back window                      33,575      3,153       first synthesis,
+                                                                           mpe_agg
+``mpe_tile``, own logic          18,000    4,500   32,754      6,781       first synthesis,
+                                                                           mpe_tile
+tile, four partitions and top    114,000   14,900  167,054     19,393      sum of the above
+================================ ========= ======= =========== =========== ======================
 
-Entries marked "(first synthesis)" are to be filled from the first synthesis. The sign-off limits
-allow twice the planned cells at each level (48,000 and 36,000).
+The planned flops come from the register list of this plan. The first partition synthesis has 35
+clock gates and 9,366 um2 with its four banks. The top is counted with the partitions as blocks.
+The sign-off limits allow twice the estimate at each level (48,000 and 36,000 cells), and both
+levels are inside them.
 
 Clocks and resets
 =================
@@ -348,30 +372,32 @@ A core reset alone (``rst_n``):
 - keeps the expected counts, the weight rows and the bank contents, and then starts the walk.
 
 A node whose round was open at the reset starts a new round with its next message. The register
-port's ``reg_clk`` side is not reset. A request it holds waits without an acknowledge and is
-performed after the reset.
+port's ``reg_clk`` side is not reset, and a request it holds is served after the reset as
+``interface.rst`` gives.
 
 A register reset alone (``reg_rst_n``) resets the ``reg_clk`` side of the port and, through the
 ``clk`` synchronizer, stops the core from starting a new access. An access the core has started
-completes. Nothing else in the tile changes. ``interface.rst`` gives what each reset does at each
-port.
+completes, unless it still waits for the walk. Nothing else in the tile changes.
+``interface.rst`` gives what each reset does at each port.
 
 Test
 ====
 
 Every flop except the first stage of each synchronizer (``u_sync*``, register ``stage1``) becomes
 an SDFH scan flop, swapped in by an odb script. No chain mixes clock domains. Chains are of about
-equal length and at most 1,000 flops.
+equal length and at most 1,000 flops. Their number was set from the first synthesis. The top came
+out at 6,781 flops against a plan of 4,500, so its ``clk`` chains went from six to eight.
 
-============ ============================== ============== ============================
-level        chains                         planned flops  flops per chain
-============ ============================== ============== ============================
-``mpe_agg``  4 in ``clk``                   2,600          (from the first synthesis)
-``mpe_tile`` 6 in ``clk``, 1 in ``reg_clk`` 4,500          (from the first synthesis)
-============ ============================== ============== ============================
+============ ============================== ============== ============== =======================
+level        chains                         planned flops  flops          flops per chain
+============ ============================== ============== ============== =======================
+``mpe_agg``  4 in ``clk``                   2,600          3,153          788 or 789
+``mpe_tile`` 8 in ``clk``, 1 in ``reg_clk`` 4,500          6,781          831 or 832, and 127
+============ ============================== ============== ============== =======================
 
-The tile's 23 scan ports carry the chains of the partitions and of the top, as mapped in
-``integration.rst``.
+The flops are those of the first synthesis of each level (runs "first synthesis, mpe_agg" after
+the read-back change, and "first synthesis, mpe_tile"). The tile's 25 scan ports carry the
+chains of the partitions and of the top, as mapped in ``integration.rst``.
 
 Clock gates are inserted by Yosys ``clockgate`` as ICGx1_ASAP7_75t_R for registers of eight bits
 or more with an enable. The gate's test enable is tied to ``scan_en``, so shift clocks all flops.
@@ -391,7 +417,6 @@ banks per partition                 4 x 16.72 x 84.0 um                   5,618 
 partition core                      144 x 122 um                          17,568 um2
 at 52% utilization                  0.52 x 17,568 um2                     9,135 um2
 left for standard cells             9,135 - 5,618 um2                     3,517 um2
-area per planned cell               3,517 um2 / 24,000                    0.147 um2
 tile width                          144 + 12 + 144 um                     300 um
 tile height                         44 + 122 + 12 + 122 um                300 um
 top macros                          4 x 8.36 x 33.6 + 16.72 x 21.6 um     1,485 um2
@@ -401,7 +426,11 @@ wires of a south partition          92 + 11 in, 2 + 129 out               234
 M6 tracks left to the top           122 um / 0.064 um / 3                 635
 =================================== ===================================== ==============
 
-The partition core counts standard cells and macros against the core area. ``u_agg0``
+The partition core counts standard cells and macros against the core area. The first synthesis
+of the partition (Size) needs more standard-cell area than the 3,517 um2 left here, before scan
+flops, the clock tree and hold repair, so the partition outline must be derived again from it.
+
+``u_agg0``
 (north-west) and ``u_agg2`` (south-west) are placed R0, and ``u_agg1`` (north-east) and
 ``u_agg3`` (south-east) mirrored MY, so that all four clock pins lie beside the vertical centre
 channel. Every partition signal pin is on its north edge. The south row's broadcast and read-back
@@ -542,12 +571,17 @@ The message model leaves out register accesses during traffic (so the forwarding
 count write is not checked), the count pipeline and the walk (counting is one step), the
 router's side of the ingress loop, the update engine and resets. The pipeline model leaves out
 the other banks and nodes, the input FIFO (a head register the environment fills freely), the
-read-back latency (answered in its request cycle), resets and scan.
+read-back latency (answered in its request cycle), resets and scan. The pipeline result above
+was obtained with the earlier reserve rule, under which P1 admitted an edge only while the free
+entries exceeded the edges in flight. Its update to the present rule is recorded in
+``design_review.rst`` (S7).
 
 Findings and the decisions they led to:
 
-1. A credit spent at the broadcast can be spent twice. The credit is taken at the ingress pop.
-2. The P1 hold rule deadlocks with two buffer entries and is safe from three. We have eight.
+1. A credit checked at the ingress but not spent there lets a broadcast go out without a credit.
+   The top spends the credit at the ingress pop (Broadcast).
+2. The earlier P1 reserve rule deadlocks with two buffer entries and is safe from three. We have
+   eight.
 3. A write-back must also wait for an edge of its node in P1.
 4. The first P6 rule of the plan loses a sum (review case S2).
 5. The P6 answer to a read-back cannot be reached from the top, so no run covers it.
@@ -568,29 +602,45 @@ P1    P6 writes its bank while a younger edge of the node is in P1      hotnode
 P2    write-back while the node's next edge is in P1                    backpressure
 P3    buffer stall deadlock with two entries                            not reachable at eight
 P4    no one-cycle wait in P3 for back-to-back edges                    hotnode
-P5    read-back that leaves the node's entry in the buffer              backpressure, roundturn
+P5    read-back that leaves the node's entry in the buffer              buffer, backpressure
 P6    no buffer stall, an edge in flight without an entry               random, backpressure
 ===== ================================================================ ========================
 
 The self-checking testbench ``mpe_tile_tb`` is written from this specification by an engineer
-other than the RTL's author. The partition is tested where it stands, as ``dut.u_agg0``.
+other than the RTL's author. The partition is tested where it stands, as ``dut.u_agg0``. Its
+twelve runs are listed below.
 
 ============== =====================================================================================
 run            covers
 ============== =====================================================================================
-workload       64 nodes of degree 64 in turn at one message per cycle. Prints
-               ``FIGURE edges_per_kcycle``.
+workload       64 nodes of degree 64 in turn at one message per cycle, so a read-back every 64
+               edges, with no link stall allowed. Prints ``FIGURE edges_per_kcycle``.
 updates        degree-one nodes at full rate, the update engine sets the pace. Prints
                ``FIGURE cycles_per_update``.
-random         uniformly random destinations over 128 nodes, stall cycles reported
-hotnode        a single hot node, repeats at distances 1 to 9 in one bank and across banks
-roundturn      round turns, degree-one bursts against a full ready queue, expected count zero,
-               expected count changed between edges, special values
+random         uniformly random destinations over 96 nodes, stall cycles reported
+hotnode        a single hot node, repeats at distances 1 to 9 in one bank and across banks, a hot
+               node between others of its bank with the partitions one credit short
+roundturn      round turns, degree-one bursts against a full ready queue, ``in_valid`` without a
+               credit, expected count zero, DROPPED saturation, expected count changed between
+               edges, special values
 backpressure   bank conflicts in one bank, long and short output stalls
-regport        register map, weight set 1 loaded while updates run on set 0
-core_reset     core reset alone in mid-traffic, the credits after it, accesses in its first cycle
-reg_reset      register reset alone with accesses in flight and links busy
+regport        register map, weight set 1 loaded while updates run on set 0, COUNT writes and reads
+               while messages to the node pass the count stages, CTRL.WSET written while updates
+               are pending, a row of the set in use written during updates
+core_reset     core reset alone in mid-traffic, the credits after it, accesses in its first cycle,
+               STATUS.READY during the walk, ``in_valid`` during reset and walk, a core reset
+               between the two halves of a weight row
+reg_reset      register reset alone with accesses in flight, at each phase of an access, links busy
+stress         random nodes, degrees, gaps, hot bursts and output stalls, with router jitter
+arith          FP32 additions at every exponent distance, with ties, sticky bits and cancellation,
+               in the partitions and in the update engine
+buffer         one-bank streams that fill the combining buffer, read-backs answered from entries,
+               read-backs against edge reads in either cycle of their window, bank patterns run
+               with no link stall allowed
 ============== =====================================================================================
+
+The assertions in the RTL are for simulation. They are off while the synchronized core reset is
+low and until it has been applied once, and the flow removes them.
 
 Scripts of the project cover a scan shift through each chain, a four-state Icarus run in which no
 control output is unknown after reset, flat timing across both levels with extracted parasitics,
