@@ -6,12 +6,11 @@ BUILD := build
 PYTHON ?= python3
 
 help:
-	@echo "make ci        checks run on every landing (about 20 minutes)"
+	@echo "make ci        checks run on every landing (under an hour on 15 cores)"
 	@echo "make model     Murphi models of the message protocol and the partition pipeline"
 	@echo "make vectors   bench vectors from the reference model"
-	@echo "make flow      both levels to GDS"
-	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
-	@echo "make signoff   every level from a clean checkout, then the sign-off command and own scripts"
+	@echo "make bench     every bench run in Verilator"
+	@echo "make flow-agg-place, make flow-tile-place   each level through placement"
 
 include model/model.mk
 include tb/bench.mk

@@ -26,13 +26,13 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-if {$mode eq "shift"} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-  set_load 10 [all_outputs]
-} else {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-  set_load 4 [all_outputs]
+# The partition's timing views are written without driving cells (MPE_VIEWS), because the top's own
+# buffers drive its pins.
+set driver [expr {$mode eq "shift" ? "BUFx2_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+if {![info exists ::env(MPE_VIEWS)]} {
+  set_driving_cell -lib_cell $driver -pin Y [all_inputs]
 }
+set_load [expr {$mode eq "shift" ? 10 : 4}] [all_outputs]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

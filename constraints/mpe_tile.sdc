@@ -75,7 +75,7 @@ set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # SCAN PORTS
 # Chains 0 to 23 are clocked by clk and chain 24 by reg_clk. Outside shift the scan pins are held steady,
-# so they are timed against their chain's clock with no outside budget.
+# so they keep only a nominal 100 ps outside the tile.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 24} {incr chain} {
@@ -84,7 +84,7 @@ for {set chain 0} {$chain < 24} {incr chain} {
 }
 set register_scan_in [get_ports {scan_in[24]}]
 set register_scan_out [get_ports {scan_out[24]}]
-set scan_budget [expr {$mode eq "shift" ? 3000 : 0}]
+set scan_budget [expr {$mode eq "shift" ? 3000 : 100}]
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out

@@ -21,15 +21,16 @@ flow-tile-%:
 	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) $*
 
 # PARTITION VIEWS
-# One session a corner, so that each timing view keeps its own corner's clock-to-output. The top can start
-# from a placed partition with AGG_VIEWS_FROM=3_place.
+# Liberty for each corner and the abstract, from the final partition or, to start the top early, from an
+# earlier stage (AGG_VIEWS_FROM=3_place).
 AGG_VIEWS_FROM ?= 6_final
 flow-agg-views:
 	for corner in slow fast typical; do \
-	  $(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) CORNERS=$$corner ABSTRACT_SOURCE=$(AGG_VIEWS_FROM) do-generate_abstract || exit 1; \
+	  $(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) CORNERS=$$corner VIEWS_FROM=$(AGG_VIEWS_FROM) \
+	    run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
-.PHONY: flow-agg-% flow-tile-% flow-agg-gp flow-agg-views
+.PHONY: flow-agg-gp flow-agg-views
 
 # FLOORPLAN CHECKS
 # The placed design and the flow's settings against the floorplan and scan targets; the bad case must fail.

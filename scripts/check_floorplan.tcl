@@ -109,22 +109,20 @@ set chain_plan [expr {$design eq "mpe_agg" ? {clk:0:4} : {clk:16:8 reg_clk:24:1}
 check {$::env(SCAN_CHAINS) eq $chain_plan} "SCAN_CHAINS is '$::env(SCAN_CHAINS)', not '$chain_plan'"
 
 # ROUTING LAYERS
+# Routed wires are held to the top layer by sign-off's routing check; here the flow's layer settings and
+# the pins are.
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName], above $top_layer"
-      break
-    }
-  }
-}
+set supply_layer [expr {$design eq "mpe_agg" ? "M6" : "M9"}]
 foreach port [$block getBTerms] {
+  set supply [expr {[$port getSigType] in {POWER GROUND}}]
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
-      check {[[$box getTechLayer] getRoutingLevel] <= $top_level} "pin [$port getName] is on [[$box getTechLayer] getName]"
+      set layer [[$box getTechLayer] getName]
+      if {$supply} {
+        check {$layer eq $supply_layer} "supply pin [$port getName] is on $layer, not $supply_layer"
+      } else {
+        check {[[$box getTechLayer] getRoutingLevel] <= $top_level} "pin [$port getName] is on $layer, above $top_layer"
+      }
     }
   }
 }

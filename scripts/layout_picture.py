@@ -3,7 +3,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf, 0xbcbd22, 0x7f7f7f]
+# Colors for the largest units, largest first; units under 1% of the cells are grey.
+PALETTE = [("purple", 0x9467bd), ("pink", 0xe377c2), ("blue", 0x1f77b4), ("orange", 0xff7f0e), ("green", 0x2ca02c),
+           ("red", 0xd62728), ("brown", 0x8c564b), ("cyan", 0x17becf), ("olive", 0xbcbd22)]
+GREY = 0xa0a0a0
 
 
 def main(boxes_path, picture_path, size):
@@ -11,6 +14,7 @@ def main(boxes_path, picture_path, size):
     layout.dbu = 0.001
     top = layout.create_cell("picture")
     layers = {}
+    counts = {}
     die = None
     with open(boxes_path) as boxes:
         for line in boxes:
@@ -24,6 +28,7 @@ def main(boxes_path, picture_path, size):
             if key not in layers:
                 layers[key] = layout.layer(len(layers) + 1, 0, key)
             top.shapes(layers[key]).insert(box)
+            counts[key] = counts.get(key, 0) + 1
     if die is None:
         sys.exit("no die line in " + boxes_path)
     outline = layout.layer(100, 0, "die")
@@ -37,6 +42,12 @@ def main(boxes_path, picture_path, size):
     view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
     view.add_missing_layers()
     node = view.begin_layers()
+    units = sorted((key for key in counts if key not in ("macro", "top")), key=lambda key: -counts[key])
+    total = sum(counts.values())
+    colors = {}
+    for key in units:
+        if len(colors) < len(PALETTE) and counts[key] >= 0.01 * total:
+            colors[key] = PALETTE[len(colors)]
     order = sorted(layers)
     while not node.at_end():
         properties = node.current()
@@ -48,7 +59,7 @@ def main(boxes_path, picture_path, size):
         elif name == "die":
             properties.frame_color = 0x000000
         elif name in order:
-            color = PALETTE[order.index(name) % len(PALETTE)]
+            color = colors[name][1] if name in colors else GREY
             properties.fill_color = color
             properties.frame_color = color
             properties.dither_pattern = 0
@@ -58,7 +69,7 @@ def main(boxes_path, picture_path, size):
     view.set_config("cell-box-visible", "false")
     view.zoom_fit()
     view.save_image(picture_path, size, size)
-    print("groups: " + ", ".join(order))
+    print("legend: " + ", ".join(f"{key} {colors[key][0]}" for key in colors) + "; other cells grey; macros dark grey")
 
 
 if __name__ == "__main__":

@@ -1,9 +1,13 @@
 include = "signoff/mpe_agg.limits.toml"
 design = "designs/mpe_agg.json"
 
+# The routed database by default; -D stage=3_place judges the placed one while the flow is short of it.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/mpe_agg/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mpe_agg/base/6_final.odb"
+odb = "build/flow/results/asap7/mpe_agg/base/$stage.odb"
 gds = "build/flow/results/asap7/mpe_agg/base/6_final.gds"
 
 [[macro]]

@@ -1,9 +1,13 @@
 include = "signoff/mpe_tile.limits.toml"
 design = "design.json"
 
+# The routed database by default; -D stage=3_place judges the placed one while the flow is short of it.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/mpe_tile/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mpe_tile/base/6_final.odb"
+odb = "build/flow/results/asap7/mpe_tile/base/$stage.odb"
 gds = "build/flow/results/asap7/mpe_tile/base/6_final.gds"
 
 # MACROS
@@ -36,12 +40,12 @@ sdc = ["constraints/mpe_tile.sdc"]
 
 # PORTS
 # Scan pins are held steady outside shift. Their paths are still timed at the core clock in func mode,
-# against the clock edge with no outside budget.
+# with a nominal 100 ps outside the tile.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 # SCAN
 [[inserted]]

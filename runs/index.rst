@@ -1,0 +1,103 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. All runs are at 1.111 ns (900 MHz) with the
+slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold, 5% derates and the specification's
+uncertainty (35 ps setup, 8 ps hold). Slack is the flow's own report at the stage reached, with ideal clocks
+and estimated wires; nothing here is signed off. The SRAM views are typical-only abstracts, so every
+figure that includes a macro path is an estimate. Area is the standard-cell area the flow reports, with the
+level's utilization (cells and macros over the core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, mpe_agg
+     - mpe_agg
+     - working tree of 14:29, before d31c2f0
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 31,747 cells, 9,366 um2 with the banks
+     - `first-synthesis.rst`
+   * - first floorplan, mpe_agg
+     - mpe_agg
+     - working tree of 14:29, before d31c2f0
+     - power grid, stopped by hand after 28 minutes
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - `partition-grid-stall.rst`
+   * - first placement, mpe_agg
+     - mpe_agg
+     - working tree of 15:29, d31c2f0 with partition edits
+     - detailed placement
+     - -78.8
+     - -2.30
+     - not reported
+     - none
+     - none
+     - 9,704 um2, 50%
+     - `partition-placement.rst`
+   * - first synthesis, mpe_tile
+     - mpe_tile
+     - working tree of 15:55
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 32,754 cells, 6,781 flops
+     - `first-synthesis.rst`
+   * - first placement, mpe_tile
+     - mpe_tile
+     - working tree of 16:00
+     - detailed placement
+     - -9,393 (a hold path)
+     - not read
+     - -9,393
+     - none
+     - none
+     - 84,962 um2, 85%
+     - `tile-placement.rst`
+   * - second placement, mpe_agg
+     - mpe_agg
+     - working tree of 17:05, committed as 140d516
+     - detailed placement
+     - -62.2
+     - -2.36
+     - +1.8
+     - none
+     - none
+     - cells 4,247 um2, 51.2%
+     - `partition-placement.rst`
+   * - second placement, mpe_tile
+     - mpe_tile
+     - working tree of 17:40, committed as fc7356d
+     - detailed placement
+     - -20.5
+     - -0.39
+     - see record
+     - none
+     - none
+     - 84,846 um2, 85%
+     - `tile-placement.rst`
+
+No run has reached global routing, so overflow and DRC are not measured yet.
