@@ -4,9 +4,10 @@ Design review
 
 The plan was reviewed against the statement of work by reviewers who had no part in it. They
 worked concrete cases through it and reported only faults they could show, R1 to R9. The plan was
-fixed, and the architecture changes that followed were reviewed the same way, which gave S1 to
-S7. The runs named below are runs of ``mpe_tile_tb`` (``tb/``), and the models are the Murphi
-models under ``model/``.
+fixed. A second reading of the plan gave S1 to S6, and the review of the read-back window and
+reserve rule, by the pipeline model and by cases worked through the RTL, gave S7 and S8. The
+runs named below are runs of ``mpe_tile_tb`` (``tb/``), and the models are the Murphi models
+under ``model/``.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +158,17 @@ models under ``model/``.
        candidate's bank has no read request in that cycle. The read-back reads its bank in a
        two-cycle window, in the first cycle unless the P2 edge read wants the bank
        (``plan.rst``, Accumulation and Read-back).
-     - workload (no link stall allowed), buffer. **Pending:** the pipeline model is being
-       updated to the new rule, and its result is to replace this sentence.
+     - workload (no link stall allowed), buffer; pipeline model at the new rule (856,279
+       states, every cover hit), which fails when the equality admission ignores the deferred
+       read-back's bank
+   * - S8
+     - A read-back whose request reaches the partition while the node's last edge is in P5
+       answers from the bank row before that edge's sum and leaves an entry behind. The same
+       held before the window.
+     - none in the tile
+     - No change: the top sends a read-back at the earliest five cycles after P6, because it
+       waits for ``edge_done`` from every partition. The interface states this order.
+     - pipeline model (arrival rule; the model fails without it)
 
 The reviewers also recomputed budgets that held: the 144 x 122 um partition at 52% with
 3,517 um2 for cells, the 300 um outline, about 2,250 M7 tracks over each north partition against

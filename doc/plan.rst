@@ -173,7 +173,8 @@ edge in flight holds no entry. The sum in P6 goes as follows:
 - Otherwise the sum is written to its bank.
 
 An entry is written back and freed in a cycle when its bank is free and no edge in P1 to P6 has
-its node. A freed entry can be taken again in the same cycle. P1 compares against the buffer as
+its node. P6 takes only entries that are free at the start of the cycle, so an entry freed in a
+cycle is taken again from the next cycle on. P1 compares against the buffer as
 it stands at the start of the cycle, so an entry must not be written back while P1 holds an edge
 of its node, or that edge would skip its bank read and find no operand in P3 (finding 3).
 
@@ -560,7 +561,8 @@ model    size                                                                 re
 message  3 nodes, 2 partitions, 2 ingress entries, 2 count stages, 2 ready      no error
          entries, 2 credits, 2 pipeline slots, 2 vector registers, degree up
          to 2, 3-bit sequence numbers
-pipeline one partition, 4 nodes on 2 banks, 3 buffer entries, 3 edges a round  no error
+pipeline one partition, 4 nodes (3 on one bank), 3 buffer entries, 2 edges     no error
+         a round, drain within 15 cycles
 ======== ==================================================================== ==========
 
 The models check buffer ownership, that each P3 operand and read-back holds exactly the earlier
@@ -570,18 +572,17 @@ cover point must be hit.
 The message model leaves out register accesses during traffic (so the forwarding of an expected
 count write is not checked), the count pipeline and the walk (counting is one step), the
 router's side of the ingress loop, the update engine and resets. The pipeline model leaves out
-the other banks and nodes, the input FIFO (a head register the environment fills freely), the
-read-back latency (answered in its request cycle), resets and scan. The pipeline result above
-was obtained with the earlier reserve rule, under which P1 admitted an edge only while the free
-entries exceeded the edges in flight. Its update to the present rule is recorded in
-``design_review.rst`` (S7).
+the other banks and nodes, the input FIFO (a head register the environment fills freely),
+resets and scan. It models the read-back window cycle by cycle and the present reserve rule.
+The earlier size (two nodes on each bank, three edges a round) no longer finishes in five
+minutes, and three nodes on one bank are needed to reach back-to-back deferred read-backs.
 
 Findings and the decisions they led to:
 
 1. A credit checked at the ingress but not spent there lets a broadcast go out without a credit.
    The top spends the credit at the ingress pop (Broadcast).
-2. The earlier P1 reserve rule deadlocks with two buffer entries and is safe from three. We have
-   eight.
+2. The first reserve rule, which held P1 with its own edge counted, deadlocks with two buffer
+   entries. The present rule gates only the pop into P1 and passes with two. We have eight.
 3. A write-back must also wait for an edge of its node in P1.
 4. The first P6 rule of the plan loses a sum (review case S2).
 5. The P6 answer to a read-back cannot be reached from the top, so no run covers it.
@@ -606,8 +607,8 @@ P5    read-back that leaves the node's entry in the buffer              buffer, 
 P6    no buffer stall, an edge in flight without an entry               random, backpressure
 ===== ================================================================ ========================
 
-The self-checking testbench ``mpe_tile_tb`` is written from this specification by an engineer
-other than the RTL's author. The partition is tested where it stands, as ``dut.u_agg0``. Its
+The self-checking testbench ``mpe_tile_tb`` is written from this specification, independently of
+the RTL. The partition is tested where it stands, as ``dut.u_agg0``. Its
 twelve runs are listed below.
 
 ============== =====================================================================================

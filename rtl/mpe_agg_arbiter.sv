@@ -1,4 +1,4 @@
-// Bank arbitration: read-back read, then P2 edge read, then P6 write, then buffer write-back.
+// Bank arbitration: second-cycle read-back, P2 edge read, first-cycle read-back, P6 write, then buffer write-back.
 module mpe_agg_arbiter (
   // read-back read, first and second window cycle
   input  logic              rb1_valid,
