@@ -533,7 +533,10 @@ once the top is placed (to be filled from the first top placement). Hold is the 
 because the buses are wide, the wires short and the 5% derate acts on about 450 ps of clock, so
 both sides keep registered boundaries and hold is repaired on the receiving side.
 
-SLVT cells stay under 25% of the cells at each level, and LVT is the main flavour.
+SLVT cells stay under 25% of the cells at each level, and LVT is the main flavour. The logic is
+mapped to LVT alone: with RVT allowed, the mapper put RVT cells on the adder's stage 1 and the
+partition missed setup by 62 ps at placement, and with LVT alone it met (``runs/``, partition
+placement). RVT stays in the libraries for the driving cells that the constraints name.
 
 Verification
 ============

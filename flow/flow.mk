@@ -3,7 +3,10 @@
 BUILD ?= build
 FLOW_WORK := $(abspath $(BUILD)/flow)
 FLOW_CORES ?= 8
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DFFASRHQN* DHL* DLL* ICGx*DC_*
+# RVT cells are barred from the logic: where the mapper mixed them in, the partition's adder stage missed
+# setup by 62 ps at placement, and with LVT alone it met with 18 ps to spare. RVT stays in the libraries
+# for the driving cells that the constraints name.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DFFASRHQN* DHL* DLL* ICGx*DC_* *_ASAP7_75t_R
 ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 

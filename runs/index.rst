@@ -99,5 +99,16 @@ level's utilization (cells and macros over the core).
      - none
      - 84,846 um2, 85%
      - `tile-placement.rst`
+   * - third placement, mpe_agg (LVT logic)
+     - mpe_agg
+     - commit 600f447
+     - detailed placement
+     - +17.9
+     - 0
+     - -0.5 (31 endpoints, bank inputs)
+     - none
+     - none
+     - 9,735 um2, 51%
+     - `partition-placement.rst`
 
 No run has reached global routing, so overflow and DRC are not measured yet.

@@ -32,6 +32,28 @@ Second placement (RTL of 17:05)
 With the read-back window and the forward path above: WNS -55.6 ps at global placement and -62.2 ps after
 detailed placement (TNS -2.36 ns), hold +1.8 ps at FF; utilization 51.2% (cells 4,247 um2, macros
 5,618 um2, core 19,266 um2). The worst paths are still the adder's stage 1 behind the forward mux. The target
-for this stage is -55 ps, so the partition misses it by 7 ps; the open item is listed in ``signoff/pending``.
+for this stage is -55 ps, so the partition missed it by 7 ps.
+
+Third placement (LVT logic)
+---------------------------
+
+About half the cells on the failing paths of the second placement were RVT, chosen by the mapper from
+the two flavours it was given. RVT cells are now barred from the logic (``flow/flow.mk``); RVT stays in
+the libraries only for the driving cells the constraints name. Same RTL (commit 600f447, run in the flow
+variant ``lvt`` with exactly the committed setting):
+
+.. code-block:: text
+
+   detailed place report_tns
+   tns max 0.00
+   detailed place report_worst_slack
+   worst slack max 17.90
+   clk period_min = 1093.10 fmax = 914.83
+   Design area 9735 um^2 51% utilization.
+
+Setup at SS is met at placement with 17.9 ps to spare (the trial target was -55 ps). Hold with ideal
+clocks: 31 endpoints, the worst -0.5 ps, all at bank inputs, where the macros' 50 ps hold is planned to be
+taken by hold buffers after the clock tree. The SLVT share stays 0; leakage rises with LVT, which the
+specification does not limit.
 
 Not run: clock tree, timing repair after the tree, routing.

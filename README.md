@@ -19,8 +19,9 @@ by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
 
 ## Targets and results
 
-Bench, mutant and coverage figures come from commit COMMIT; the placement figures from the runs named in
-`runs/index.rst`, whose RTL is that of commits 140d516 (partition) and fc7356d (top). The SRAM views are abstract and typical-only,
+Bench, mutant and coverage figures come from commit 600f447 (the RTL and bench have changed only in a
+comment since). The placement figures come from the runs named in `runs/index.rst`, whose RTL is that of
+commits 600f447 (partition) and fc7356d (top). The SRAM views are abstract and typical-only,
 so every figure that rests on them is an estimate.
 
 | target (from the specification) | limit | measured | where it comes from |
@@ -29,10 +30,10 @@ so every figure that rests on them is an estimate.
 | node updates | one per 64 cycles | 64.00 | bench run `updates` |
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
-| setup at SS, placed partition (trial netlist) | WNS no worse than -55 ps | -62.2 ps, TNS -2.36 ns | second placement, mpe_agg |
+| setup at SS, placed partition (trial netlist) | WNS no worse than -55 ps | +17.9 ps, TNS 0 | third placement, mpe_agg (LVT logic) |
 | setup at SS, placed top (trial netlist) | WNS no worse than -55 ps | -20.5 ps, TNS -0.39 ns | second placement, mpe_tile |
-| hold at FF, placed, ideal clocks | no negative slack | partition +1.8 ps; top -7.5 ps at SRAM data inputs | second placements |
-| partition utilization | 52% | 51.2% at placement | floorplan check |
+| hold at FF, placed, ideal clocks | no negative slack | partition -0.5 ps (31 bank inputs); top -7.5 ps (71 SRAM data inputs) | third partition and second top placements |
+| partition utilization | 52% | 51% at placement | floorplan check |
 | tile outline | square | 316.8 x 316.8 um | top floorplan |
 | scan chains | at most 1,000 flops, one clock each | partition 4 x 788-789; top 8 x 831-832 (clk), 1 x 127 (reg_clk) | scan stitch report |
 | mutants | 26 of 30 and 14 of 20 | both levels pass | `signoff run --only mutants` |
@@ -55,13 +56,14 @@ Closed at this stage:
 - The RTL of both levels, the bit-exact reference model, and the bench with twelve runs, all passing on RTL
   and on the partition's synthesized netlist from random starts; both throughput goals are met.
 - Mutant and coverage bars on both levels; both Murphi models pass (`make model`).
+- Setup at SS after placement at both levels, within the trial target (-55 ps).
 - Constraints of both modes at both levels pass the early sign-off checks; the floorplan and scan target
   check passes on both placed levels and fails on the deliberately bad case in `tests/cases/`.
 
 Open:
 
-- Setup at the placed partition misses the trial target by 7 ps (-62.2 against -55 ps); every failing path is
-  stage 1 of the FP32 adder behind the forward mux. Timing repair after the clock tree has not run yet.
+- Hold at the placed levels with ideal clocks (SRAM inputs, against the macros' 50 ps hold): the hold repair
+  after the clock tree has not run yet.
 - Clock tree, routing, hand-off views, IR drop, DRC and LVS: not started. `make signoff` is not written yet.
 - The plan's floorplan section still derives the 144 x 122 um partition of the first plan; the flow uses
   150.768 x 129.6 um, from the first synthesis.
