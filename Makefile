@@ -28,7 +28,7 @@ TILE_CI_FILES = $(abspath rtl/mpe_pkg.sv) $(abspath $(filter-out rtl/mpe_pkg.sv,
 TILE_CI_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeram7_128x64.lib fakeram_256x128.lib)
 flow-tile-synth-ci:
 	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) FLOW_VARIANT=ci SYNTH_BLACKBOXES=mpe_agg \
-		VERILOG_FILES="$(TILE_CI_FILES)" ADDITIONAL_LIBS="$(TILE_CI_LIBS)" synth
+		VERILOG_FILES="$(TILE_CI_FILES)" ADDITIONAL_LIBS="$(TILE_CI_LIBS)" $(FLOW_WORK)/results/asap7/mpe_tile/ci/1_2_yosys.v
 	# OpenSTA reads no parameter list on an instance of a black box.
 	perl -0pe 's/\bmpe_agg #\(.*?\)\s*(u_agg\d)/mpe_agg $$1/gs' $(FLOW_WORK)/results/asap7/mpe_tile/ci/1_2_yosys.v \
 		> $(FLOW_WORK)/results/asap7/mpe_tile/ci/1_2_yosys_early.v
