@@ -110,5 +110,16 @@ level's utilization (cells and macros over the core).
      - none
      - 9,735 um2, 51%
      - `partition-placement.rst`
+   * - third placement, mpe_tile (LVT logic)
+     - mpe_tile
+     - commit 600f447
+     - detailed placement
+     - +10.8
+     - 0
+     - -13.5 (82 endpoints, SRAM inputs)
+     - none
+     - none
+     - 84,764 um2, 85%
+     - `tile-placement.rst`
 
 No run has reached global routing, so overflow and DRC are not measured yet.

@@ -34,5 +34,25 @@ which the hold repair after the clock tree is planned to take (the floorplan lea
 macro's pin column). The floorplan check passes (57,584 checks), with the eight clk chains of 831 or 832
 flops and the reg_clk chain of 127.
 
+Third placement (LVT logic)
+---------------------------
+
+With RVT barred from the logic as in the partition's third placement, and the partition's views written
+from that placed partition (one corner per session), the top places with:
+
+.. code-block:: text
+
+   detailed place report_tns
+   tns max 0.00
+   detailed place report_worst_slack
+   worst slack max 10.79
+   hold violation count 82
+   clk period_min = 1100.21 fmax = 908.91
+   Design area 84764 um^2 85% utilization.
+
+Setup at SS is met with 10.8 ps to spare. Hold with ideal clocks fails on 82 endpoints, the worst -13.5 ps
+at a count register file's input (``u_count/g_ram[3].u_ram/u_macro``); the macros' hold is taken by the repair
+after the clock tree. The floorplan check passes (56,908 checks).
+
 Not run: clock tree, timing repair, routing; the partition views come from the placed partition, and its
 abstract still blocks every layer, so the top cannot use the partition's free M6 tracks yet.

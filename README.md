@@ -11,7 +11,7 @@ count register files and one 128x64 weight RAM).
 
 ![Placed tile](doc/layout.png)
 
-The tile after placement (run "second placement, mpe_tile" in `runs/index.rst`, 316.8 x 316.8 um): the four
+The tile after placement (run "third placement, mpe_tile" in `runs/index.rst`, 316.8 x 316.8 um): the four
 partitions are the dark squares, with the four count register files (west) and the weight RAM (east) in the
 north strip. Colored cells are the top's units: update engine purple, ingress pink, ready queue blue, egress
 orange, broadcast green, read-back red, counting brown, register block cyan and olive; the picture is drawn
@@ -21,7 +21,7 @@ by `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
 
 Bench, mutant and coverage figures come from commit 600f447 (the RTL and bench have changed only in a
 comment since). The placement figures come from the runs named in `runs/index.rst`, whose RTL is that of
-commits 600f447 (partition) and fc7356d (top). The SRAM views are abstract and typical-only,
+commit 600f447. The SRAM views are abstract and typical-only,
 so every figure that rests on them is an estimate.
 
 | target (from the specification) | limit | measured | where it comes from |
@@ -31,8 +31,8 @@ so every figure that rests on them is an estimate.
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
 | setup at SS, placed partition (trial netlist) | WNS no worse than -55 ps | +17.9 ps, TNS 0 | third placement, mpe_agg (LVT logic) |
-| setup at SS, placed top (trial netlist) | WNS no worse than -55 ps | -20.5 ps, TNS -0.39 ns | second placement, mpe_tile |
-| hold at FF, placed, ideal clocks | no negative slack | partition -0.5 ps (31 bank inputs); top -7.5 ps (71 SRAM data inputs) | third partition and second top placements |
+| setup at SS, placed top (trial netlist) | WNS no worse than -55 ps | +10.8 ps, TNS 0 | third placement, mpe_tile (LVT logic) |
+| hold at FF, placed, ideal clocks | no negative slack | partition -0.5 ps (31 bank inputs); top -13.5 ps (82 SRAM inputs) | third placements |
 | partition utilization | 52% | 51% at placement | floorplan check |
 | tile outline | square | 316.8 x 316.8 um | top floorplan |
 | scan chains | at most 1,000 flops, one clock each | partition 4 x 788-789; top 8 x 831-832 (clk), 1 x 127 (reg_clk) | scan stitch report |
