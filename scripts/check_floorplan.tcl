@@ -166,6 +166,34 @@ foreach inst [$block getInsts] {
   }
   check {[$inst isPlaced]} "[$inst getName] is not placed"
 }
+# Macros lie inside the die and overlap no other macro.
+foreach macro $macros {
+  set box [$macro getBBox]
+  check {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]} \
+    "[$macro getName] is not inside the die"
+  foreach other $macros {
+    if {[$other getId] <= [$macro getId]} continue
+    set next [$other getBBox]
+    check {[$box xMax] <= [$next xMin] || [$next xMax] <= [$box xMin] || [$box yMax] <= [$next yMin] || [$next yMax] <= [$box yMin]} \
+      "[$macro getName] overlaps [$other getName]"
+  }
+}
+
+# SUPPLIES
+# Every supply pin of every instance is on a supply net of its own kind.
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ne "POWER" && $kind ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check {[llength $loose] == 0} "[llength $loose] supply pins are on no supply net of their kind: [lrange $loose 0 4]"
+
 # No row enters the keep-out around a macro, so a legal placement keeps it clear at every stage.
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $units)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $units)}]

@@ -135,3 +135,8 @@ foreach chain_spec $::env(SCAN_CHAINS) {
   }
 }
 close $report
+
+# SUPPLIES
+# The chain buffers above and the placer's repair buffers came after the power grid; the flow itself ties
+# supplies only at its final report, so they are tied here.
+global_connect

@@ -58,7 +58,9 @@ Closed at this stage:
 - Mutant and coverage bars on both levels; both Murphi models pass (`make model`).
 - Setup at SS after placement at both levels, within the trial target (-55 ps).
 - Constraints of both modes at both levels pass the early sign-off checks; the floorplan and scan target
-  check passes on both placed levels and fails on the deliberately bad case in `tests/cases/`.
+  check passes on both placed levels and fails on the deliberately bad case in `tests/cases/`. Its supply
+  check (every supply pin on a supply net of its kind) failed on a placed partition of the earlier flow,
+  which tied no supply after the power grid (6,508 pins), and the scan stitch now ties them.
 
 Open:
 
@@ -95,8 +97,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the lock comparison, the model's self-test, the document build, the bench, coverage and mutants on
-both levels through `signoff run --only`, the partition flow through global placement with the floorplan and
-scan target check, and `signoff run --early` on both levels.
+both levels through `signoff run --only`, the partition flow through global placement with the floorplan, scan, macro and
+supply check, and `signoff run --early` on both levels. It takes about 40 minutes on 15 cores.
 
 Other targets:
 
