@@ -31,8 +31,11 @@ foreach port [$block getBTerms] {
   set net [$port getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set buffer [odb::dbInst_create $block $buffer_master "[$port getName]_buffer"]
-  set port_net [odb::dbNet_create $block "[$port getName]_port"]
+  # Plain names: a bracket inside a name is escaped one way in the netlist and another in the SPEF, and
+  # sign-off then finds no parasitics for the buffer's nets.
+  set base [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $buffer_master "${base}_buffer"]
+  set port_net [odb::dbNet_create $block "${base}_port"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
   $port disconnect

@@ -8,12 +8,19 @@ source scripts/steps.sh
 cores=${FLOW_CORES:-8}
 
 # PARTITION TO GDS, ITS ECO AND ITS VIEWS
+# SIGNOFF_REBUILD=0 judges the build that is there: the flow steps are left out and say so. A change of
+# the partition's views makes the top's flow start again from synthesis, so the whole rebuild takes
+# several hours.
+if [ "${SIGNOFF_REBUILD:-1}" = 0 ]; then
+  echo "SKIP agg_flow agg_eco agg_views tile_flow: SIGNOFF_REBUILD=0, the existing build is judged"
+else
 step agg_flow make flow-agg-finish FLOW_CORES=$cores
 step agg_eco make flow-agg-eco FLOW_CORES=$cores
 step agg_views make flow-agg-views AGG_VIEWS_VARIANT=eco FLOW_CORES=$cores
 
 # TOP TO GDS
 step tile_flow make flow-tile-finish AGG_RESULTS="$PWD/build/flow/results/asap7/mpe_agg/eco" FLOW_CORES=$cores
+fi
 
 # SIGN-OFF
 step agg_signoff signoff run signoff/mpe_agg.toml -j 4
