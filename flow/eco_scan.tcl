@@ -23,6 +23,30 @@ global_route -start_incremental
 set old_names [dict create]
 foreach inst [$block getInsts] { dict set old_names [$inst getName] 1 }
 
+# TIMING REPAIR
+# With ECO_SPEF (the top), setup and hold are repaired first, on the routed database's extracted
+# parasitics and the cell policy of the flow. Hold may use the HB delay cells here, which the flow bars:
+# a BUFx2 gives about 20 ps at FF, and a miss of 90 ps on hundreds of endpoints would otherwise take
+# the hold buffers past their area limit. Every instance whose master changes has its nets routed again.
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+if {[info exists ::env(ECO_SPEF)]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  # Estimates first, then the extracted parasitics on every net that the extraction knows. Setup is
+  # repaired by sizing and pin swaps alone: a buffer move builds its tree from global routes, which the
+  # incremental global route does not hold for routed nets (RSZ-0074 on a cloned gate's net).
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_buffering
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # SCAN OUTPUT BUFFERS
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set touched {}
@@ -63,7 +87,8 @@ puts "ECO: $new_cells new cells"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] {
-  if {[dict exists $old_names [$inst getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $old_names $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched $net }

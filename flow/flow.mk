@@ -36,20 +36,33 @@ flow-agg-views:
 
 .PHONY: flow-agg-gp flow-agg-views
 
-# PARTITION ECO
-# Scan-control repairs on the routed partition, as the variant eco, with its own final report and GDS.
+# ECO STAGES
+# Repairs on a routed level as its variant eco, with its own final report and GDS: the partition's scan
+# control, and at the top scan control with setup and hold repaired on the routed top's parasitics,
+# against the partition's final views.
+define ECO_STEPS
+	mkdir -p $(3)
+	$(ORFS) DESIGN_CONFIG=$(1) FLOW_VARIANT=eco ECO_FROM=$(2) $(4) \
+		run RUN_SCRIPT=$(abspath flow/eco_scan.tcl) RUN_LOG_NAME_STEM=5_eco
+	cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
+	$(ORFS) DESIGN_CONFIG=$(1) FLOW_VARIANT=eco $(4) do-6_report do-gds
+endef
+
 AGG_ECO_FROM ?= $(FLOW_WORK)/results/asap7/mpe_agg/base
 AGG_ECO := $(FLOW_WORK)/results/asap7/mpe_agg/eco
 flow-agg-eco: $(AGG_ECO)/6_final.gds
 
 $(AGG_ECO)/6_final.gds: $(AGG_ECO_FROM)/6_final.odb $(abspath flow/eco_scan.tcl)
-	mkdir -p $(AGG_ECO)
-	$(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) FLOW_VARIANT=eco ECO_FROM=$(AGG_ECO_FROM) \
-		run RUN_SCRIPT=$(abspath flow/eco_scan.tcl) RUN_LOG_NAME_STEM=5_eco
-	cp $(AGG_ECO)/6_1_fill.sdc $(AGG_ECO)/6_final.sdc
-	$(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) FLOW_VARIANT=eco do-6_report do-gds
+	$(call ECO_STEPS,$(AGG_CONFIG),$(AGG_ECO_FROM),$(AGG_ECO),)
 
-.PHONY: flow-agg-eco
+TILE_ECO_FROM ?= $(FLOW_WORK)/results/asap7/mpe_tile/base
+TILE_ECO := $(FLOW_WORK)/results/asap7/mpe_tile/eco
+flow-tile-eco: $(TILE_ECO)/6_final.gds
+
+$(TILE_ECO)/6_final.gds: $(TILE_ECO_FROM)/6_final.odb $(abspath flow/eco_scan.tcl)
+	$(call ECO_STEPS,$(TILE_CONFIG),$(TILE_ECO_FROM),$(TILE_ECO),ECO_SPEF=$(TILE_ECO_FROM)/6_final.spef AGG_RESULTS=$(AGG_ECO))
+
+.PHONY: flow-agg-eco flow-tile-eco
 
 # FLOORPLAN CHECKS
 # The placed design and the flow's settings against the floorplan and scan targets; the bad case must fail.

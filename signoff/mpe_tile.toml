@@ -31,6 +31,13 @@ sources.VSS = [
   ["M9", 25.432, 275.0], ["M9", 65.432, 275.0], ["M9", 125.432, 275.0], ["M9", 165.432, 275.0], ["M9", 225.432, 275.0], ["M9", 265.432, 275.0],
 ]
 
+# STRUCTURE
+# Bits 287 to 282 of the input message are reserved (interface, Input link): the tile ignores them.
+[[allow]]
+what = "unread_input"
+names = ["in_data[282]", "in_data[283]", "in_data[284]", "in_data[285]", "in_data[286]", "in_data[287]"]
+reason = "reserved bits of the input message, which the specification leaves unread"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
