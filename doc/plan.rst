@@ -499,25 +499,34 @@ mean). Partition sinks then lie within 450 +/- 50 ps, a 100 ps window, and the t
 must lie in the same window. The latest arrival, 500 ps, leaves 95 ps below the 595 ps limit.
 
 The budget is written for each corner in ``flow/clock_budget.csv``, which the clock checks read. At
-each corner the target is to be the mean arrival of the top's flops there, and a partition pin's
-budget is that target less the partition's insertion delay at the same corner, read from the
-partition's Liberty view. Until the routed tile is timed flat, the file holds the planned 450 ps at
-SS and 270 ps at FF (450 ps scaled by the BUFx12 delay ratio of the two corners).
+each corner the target is the mean arrival of the top's flops there, and a partition pin's budget is
+that target less the partition's insertion delay at the same corner, read from the partition's Liberty
+view. Until the routed tile was timed flat, the file held the planned 450 ps at SS and 270 ps at FF. It
+now holds the means that ``make clock-checks`` measured on the routed tile of the first full pass
+(``runs/first-full-pass.rst``): 573.8 ps at SS and 350.1 ps at FF, over 6,652 top flops of ``clk``.
 
 ==================================== ================== ================== ============================
 clock pin                            SS                 FF                 source
 ==================================== ================== ================== ============================
-top flops and the 9 top macro pins   450                270                planned target
-``u_aggk/clk`` budget                450 - 280 = 170    270 - 179 = 91     target less the view's
-                                                                           insertion delay
+top flops and the 9 top macro pins   573.8              350.1              mean of the top's flops,
+                                                                           routed tile
+``u_aggk/clk`` budget                573.8 - 279.4      350.1 - 178.9      target less the view's
+                                     = 294.4            = 171.2            insertion delay
+``u_aggk/clk`` measured              202.0 to 222.2     122.3 to 136.4     routed tile, flat timing
+top flops measured                   495.1 to 658.1     296.8 to 429.2     routed tile, flat timing
+top macro pins measured              628.3 to 666.9     393.1 to 423.3     routed tile, flat timing
 partition sinks behind the pin       218 to 280         137 to 179         routed partition's views
 ==================================== ================== ================== ============================
 
-Values are in ps. The partition's own tree spans 62 ps at SS (218 to 280 ps), more than the planned
-40 ps, because its flops sit behind 35 clock gates at different depths. The typical view gives 168
-to 215 ps. The top's arrivals are measured by ``make clock-checks`` on the routed tile, which had
-not run when this was written (``runs/first-full-pass.rst``). Figures at macro clock pins are
-estimates.
+Values are in ps. The first full pass misses this budget: the top's tree was balanced against the
+partition's views from its tree stage, and its own flops spread over 163 ps at SS, with the read-back
+branch latest; the partition pins come 72 to 92 ps before their budget and the partitions' banks up to 106 ps
+before the target, while the register files and the weight RAM, clocked by twin buffers placed at
+their pins, come 55 to 93 ps after it. Skew over the
+flat tile is 233.3 ps at SS and the latest sink, the weight RAM, is at 708.8 ps (limits 100 and 595 ps).
+The partition's own tree spans 62 ps at SS (218 to 280 ps), more than the planned 40 ps, because its
+flops sit behind 35 clock gates at different depths. The typical view gives 168 to 215 ps. Figures at
+macro clock pins are estimates.
 
 The macros' hold time of about 50 ps comes from the typical view and does not shrink at FF, where
 a flop's clock to output is about 20 ps. Every macro input therefore needs about 45 ps of added

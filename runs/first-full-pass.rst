@@ -2,8 +2,9 @@ First full pass
 ===============
 
 Both levels taken from their placed databases through the clock tree, routing and GDS, with the flow of
-commits dcc90ad to a8ec18f on the RTL frozen at fe59803. The partition ran on 8 threads and the top on
-7 (11 from detailed routing on). Figures below are the flow's own reports where named so, and the
+commits dcc90ad to a8ec18f on the RTL frozen at fe59803, and finished (partition ECO, top routing, GDS
+and sign-off runs) with the flow of commit 4e0c2ad. The partition ran on 8 threads and the top on
+7 (11 in its first detailed routing, 10 in the restart). Figures below are the flow's own reports where named so, and the
 sign-off command's elsewhere.
 
 Partition clock tree
@@ -72,19 +73,36 @@ its case analysis lifted (147 buffers on one net), detailed placement of the 151
 routed again, fill and supplies. The router visits the whole partition even for this change: its first
 pass took 40 minutes and left 1,918 markers, and the route ended clean after 1 h 50 min. The flow's
 final report gave setup +26.0 ps and hold +4.7 ps. A whole ``signoff run -D variant=eco --record``
-then passed ``electrical`` (13 of 14 items, the last being the stale pending row), and every check that
-had ended when this was written and had passed in the first run passed again, but ``parasitics``
-failed on eight nets without parasitics:
+then passed ``electrical``, but ``parasitics`` failed on eight nets without parasitics:
 
 .. code-block:: text
 
-   unannotated	_0025_
-   unannotated	scan_out[0]_port
+   [WARNING STA-1648] .../parasitics/SS.spef line 133359, instance scan_out\[0\]_buffer:A not found.
+   fail SS: 8 of 36620 loaded nets have no or partial parasitics (unrouted or open?): _0025_, ...
 
-The four ``_00xx_`` nets and the four new port nets are traced by the routing check without an open.
-The cause was not found before this record was written; the partition before the ECO passes this
-check. That run had not finished when this record was written, so its record row is not in
-``runs/signoff.csv`` yet.
+The ECO had named each new buffer and net after its port (``scan_out[0]_buffer``), and the sign-off
+extraction escapes the bracket in a way that the netlist's name does not match, so the four buffers'
+input and output nets went unannotated, and the power and IR checks stopped on the same mismatch. The
+ECO now names them ``scan_out_0_buffer`` and ``scan_out_0_port`` (commit 4e0c2ad). Rerun of
+``make flow-agg-eco`` on 4 threads (the router again took its whole-partition first pass; 1,918 ->
+367 -> 285 -> 0 markers) gave the same flow figures, setup +26.0 ps and hold +4.65 ps, and the views
+were written again, one session a corner.
+
+The whole ``signoff run signoff/mpe_agg.toml -j 4 --record`` on that variant (the hand-off partition)
+took 36 minutes and ended SIGNOFF OPEN, with ``rtl`` the only open check:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 675 s
+   PASS  parasitics   3 of 3 items passed, 677 s
+   PASS  slack        36 of 36 items passed, 678 s
+   PASS  power        3 of 3 items passed, 1328 s
+   PASS  drc          3 of 3 items passed, 1966 s
+   OPEN  rtl          4 of 6 items passed, 1690 s
+   figures: ... power_mw=26.817 period_ns=1.111 setup_slack_ns=0.026013 hold_slack_ns=0.007073
+   SIGNOFF OPEN mpe_agg (not signed off): 26 passed; open: rtl
+
+Its figures are the partition's row in ``runs/signoff.csv``.
 
 Top clock tree and global routing
 ---------------------------------
@@ -109,6 +127,102 @@ The worst paths run from the count register files to the ready queue's clock-gat
 clock pins, up to 100 um from the net that feeds it, and clocks the macro late. The next run places
 the twin next to the leaf buffer that it copies, or drives it from a level nearer the root.
 
-Detailed routing of the top started at 23:44 on 11 threads from 11,940 markers after its first pass
-(34 minutes) and was in its fourth pass, at 659 markers, when this record was written. So the top has no
-GDS yet, and its sign-off run, flat timing, clock checks and scan shift did not run on a routed tile.
+Top detailed routing, GDS and sign-off
+--------------------------------------
+
+The session that routed the top stopped in its fourth pass. Detailed routing was started again from
+the saved global route (``make flow-tile-do-5_2_route``, 10 threads, with the partition's eco views on
+the command line) and ended clean after eight passes; the stage took 3 h 03 min, 2 h 24 min of it in the router and most
+of the rest in two antenna checks:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11940.
+   [INFO DRT-0199]   Number of violations = 1465.
+   [INFO DRT-0199]   Number of violations = 921.
+   [INFO DRT-0199]   Number of violations = 53.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Fill, the final report (setup -30.56 ps, TNS -0.374 ns, which sign-off repeats to the ps) and the GDS
+with the four partition copies took ten minutes. ``signoff run signoff/mpe_tile.toml -j 6 --record``
+then read the routed tile whole; its open checks, with their figures, are in ``signoff/pending``:
+
+=============================== ======================= =========================================
+figure                          limit                   routed top
+=============================== ======================= =========================================
+setup slack, SS, func           0                       -30.6 ps, 36 endpoints, TNS -0.374 ns
+hold slack, SS / TT / FF        0                       -92.5 / -85.8 / -85.1 ps, 398 to 577
+                                                        endpoints
+scan_en slew                    0.32 ns                 325 ns, 6,936 pins on one net
+port skew, SS                   55.6 ps                 70.6 ps (24 of 376 port registers)
+static IR drop                  2.2%                    VSS 25.5% (178 mV), VDD 10.4% (73 mV)
+LVS                             clean                   two shorts into u_agg0 and u_agg1
+DRC                             clean                   20 M5 bend markers (205 of 1,024 windows)
+power, workload                 none                    145.6 mW (estimate)
+routing markers                 none                    none
+hold-buffer area                under 10%               7.42% (own layout check)
+=============================== ======================= =========================================
+
+The worst hold path runs from a partition's read-back data output into a read-back register:
+
+.. code-block:: text
+
+     202.91 ^ u_agg2/clk (mpe_agg)
+     543.83 v u_agg2/rb_data[93] (mpe_agg)
+     562.99 v u_readback/vec_sums[349]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+     ...
+     526.69 ^ wire6750/A (BUFx24_ASAP7_75t_L)
+     664.64 ^ u_readback/vec_sums[349]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     -92.48   slack (VIOLATED)
+
+The read-back registers' branch runs through six balancing buffers behind its clock gate and a BUFx24
+that repair put on a long branch wire, and arrives 460 ps after the partition pin. The top was
+started before the partition was routed, so its tree and its repairs used the partition's views from
+the partition's tree stage; on those views the flow met hold after global routing (+2.6 ps), and on
+the final views, with which the tile is judged, it misses by 92 ps.
+A related cause is behind ``lvs`` and ``macros``: the top was placed and routed with the partition's abstract from its tree stage, whose obstructions on M1 to M3 and the threshold
+layers differ from the final abstract's, and two top nets run through metal inside u_agg0 and u_agg1.
+The drop of the power grid rises only in the north strip, to 178 mV on VSS at its east end and 69 mV
+on VDD at its west end (bins of 40 um read from sign-off's voltage tables); in the channels between
+the partitions it stays under 40 mV, under the same M7 to M9 mesh and bump grid. Its cause is not
+found yet.
+
+Own checks on the routed tile
+-----------------------------
+
+``make flat-timing`` (both netlists and SPEF, four sessions): setup -30.56 ps at SS in func, hold
+-91.98 ps at SS and -81.30 ps at FF, 680 to 865 hold endpoints, within a ps of sign-off's figures.
+``make clock-checks``: insertion up to 708.8 ps at SS (the weight RAM; 4,426 clock pins over 595 ps),
+skew 233.3 ps at SS and 167.8 ps at FF. The top's flops of ``clk`` arrive at 573.8 ps on average at SS
+(495.1 to 658.1 ps) and 350.1 ps at FF; ``flow/clock_budget.csv`` now holds these means, and the
+partition pins come 72 to 92 ps before their budget. ``make scan-shift`` passed all 25 chains (19,388
+scan flops) on the final netlists of both levels in 369 s. ``make check-layout-tile`` passed all 25
+items (hold buffers 7.42%, SLVT 0%, channels 11.976 and 11.968 um, outline, pin windows, signal routing
+on M1 to M7, straps on M8 and M9).
+
+Top ECO
+-------
+
+``make flow-tile-eco`` runs ``flow/eco_scan.tcl`` on the routed top as the variant eco: setup by sizing
+and pin swaps and hold by buffers (the HB delay cells allowed), both on the routed top's extracted
+parasitics and the partition's final views, then the scan_out port buffers and the scan_en tree. Buffer
+moves in setup repair stopped the first try (RSZ-0074: the incremental global route holds no routes of
+routed nets), so setup is repaired by sizing alone. Before routing, the flow's own figures were setup
+-18.7 ps and hold +10.0 ps (179 hold buffers), with 331 buffers on scan_en. The ECO does not touch the
+tree, the grid or the partition's abstract, so ``ir``, ``lvs``, ``macros`` and the clock targets stay
+open after it.
+
+Mutant survivors
+----------------
+
+Both whole runs passed ``mutants`` above the specification's bars, but some mutants survived the
+bench. Each is a weakness of the bench that wants a better test; none has one yet:
+
+- partition: ``rtl/mpe_agg_tags.sv`` line 27, ``u_buffer.hit[39]`` stuck at 1;
+  ``rtl/mpe_agg_arbiter.sv`` line 70, the bank enable's first three terms stuck at 1;
+  ``rtl/mpe_agg_arbiter.sv`` line 53, ``rb_late[1]`` inverted in ``rb_early``.
+- top: ``rtl/mpe_ready_queue.sv`` line 69, the done-count match stuck at 1 in ``written``;
+  ``rtl/mpe_bf16_mul.sv`` line 20, the mantissa-zero test stuck at 0 in the infinity flag;
+  ``rtl/mpe_count_ram.sv`` line 13, a count register file's write clock inverted;
+  ``rtl/mpe_fp32_add.sv`` line 169, one bit of ``s1_high_sum_up`` stuck at 0 and the adder's enable
+  stuck at 1; ``rtl/mpe_agg_lane.sv`` line 87, ``p4_load`` stuck at 1.

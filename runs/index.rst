@@ -137,24 +137,25 @@ level's utilization (cells and macros over the core).
    * - first full pass, mpe_agg eco
      - mpe_agg
      - commit fe59803
-     - scan-control ECO on the routed partition, GDS, sign-off run unfinished
-     - +26.0 (flow)
+     - scan-control ECO on the routed partition (flow of 4e0c2ad), GDS, whole sign-off run: SIGNOFF OPEN
+       (rtl)
+     - +26.0
      - 0
-     - +4.7 (flow)
+     - +7.1
      - none
-     - router: none; deck not run
-     - 4,585 um2, 53.0%
+     - none
+     - 4,501 um2, 53.0%
      - `first-full-pass.rst`
    * - first full pass, mpe_tile
      - mpe_tile
      - commit fe59803
-     - global route; detailed route unfinished (659 markers in its fourth pass)
-     - -51.7 (flow)
-     - -2.10
-     - +2.6 (flow)
+     - routed (restarted from global route, flow of 4e0c2ad), GDS, whole sign-off run: nine checks open
+     - -30.6
+     - -0.374
+     - -92.5
      - none
-     - not reached
-     - 29.7% of the free core in cells
+     - router: none; deck: see record
+     - 7.42% of cell area in hold buffers
      - `first-full-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with

@@ -124,6 +124,20 @@ dict for {name entry} $arrivals {
   if {$late > $insertion_limit} { incr over }
   if {$late > $worst_late} { set worst_late $late; set worst_name $name }
 }
+# The plan's target at each corner is the mean arrival of the top's own flops of clk; it is reported
+# here so that the budget file can follow the routed tile.
+set top_means {}
+dict for {name entry} $arrivals {
+  if {[lindex $entry 0] eq "clk" && ![string match u_agg* $name] && ![dict exists $sram_names $name]} {
+    lappend top_means [lindex $entry 2]
+  }
+}
+if {![llength $top_means]} { error "clock checks: no top flop of clk was measured" }
+set top_mean [expr {[tcl::mathop::+ 0.0 {*}$top_means] / [llength $top_means]}]
+set top_summary [format "Top flops of clk: %d, mean %.1f ps, %.1f to %.1f ps" [llength $top_means] $top_mean \
+  [tcl::mathfunc::min {*}$top_means] [tcl::mathfunc::max {*}$top_means]]
+set lines [linsert $lines 3 $top_summary]
+
 set result [expr {$over ? "FAIL" : "pass"}]
 lappend lines [format "%-16s %10.1f %10.1f  %-6s %s" insertion $worst_late $insertion_limit $result $worst_name]
 if {$over} { lappend misses "insertion delay over $insertion_limit ps at $over clock pins, worst $worst_name" }

@@ -9,23 +9,25 @@ levels: four copies of the aggregation partition `mpe_agg` (four 256x128 accumul
 `mpe_tile` (ingress, edge counting, read-back, node update, egress and the register port, with four 128x64
 count register files and one 128x64 weight RAM).
 
-![Placed tile](doc/layout.png)
+![Routed tile](doc/layout.png)
 
-The tile after placement (run "third placement, mpe_tile" in `runs/index.rst`, 316.8 x 316.8 um): the four
-partitions are the dark squares, with the four count register files (west) and the weight RAM (east) in the
-north strip. Colored cells are the top's units: update engine purple, ingress pink, ready queue blue, egress
-orange, broadcast green, read-back red, counting brown, register block cyan and olive; the picture is drawn
-by `make picture` (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`).
+The routed tile of the first full pass (run "first full pass, mpe_tile" in `runs/index.rst`, 316.8 x
+316.8 um): the four partitions are the dark squares, with the four count register files (west) and the
+weight RAM (east) in the north strip. Colored cells are the top's units: update engine purple, ingress
+pink, ready queue blue, counting orange, egress green, broadcast red, read-back brown, register block cyan
+and register port olive; the picture is drawn by `make picture` (`scripts/layout_boxes.tcl` and
+`scripts/layout_picture.py`) from the top's final database.
 
 ## Targets and results
 
 The RTL is frozen at commit fe59803 (`doc/plan.rst`, RTL freeze). Bench, mutant and coverage figures come
-from commit 600f447, whose RTL differs from the frozen one only in a comment. The routed partition's
-figures come from the run "first full pass, mpe_agg" (`runs/index.rst`, flow of commit a8ec18f), read by
-`signoff run signoff/mpe_agg.toml -D variant=base` whole, and from its ECO variant where named. The top's
-first full pass reached global routing; its detailed routing was unfinished at this commit, so its
-figures are the flow's own. The SRAM views are abstract and typical-only, so every figure that rests on them is an
-estimate.
+from commit 600f447, whose RTL differs from the frozen one only in a comment, and were measured again by
+both sign-off runs below. The partition's figures come from the run "first full pass, mpe_agg eco"
+(`runs/index.rst`): the routed partition after its scan-control ECO, which the top is built with, read by
+`signoff run signoff/mpe_agg.toml` whole at commit 4e0c2ad. The top's figures come from the run "first
+full pass, mpe_tile": the routed tile (variant base) read by `signoff run signoff/mpe_tile.toml` whole
+and by the own checks at commit 4e0c2ad, with the figures of its record in `runs/first-full-pass.rst`.
+The SRAM views are abstract and typical-only, so every figure that rests on them is an estimate.
 
 | target (from the specification) | limit | measured | where it comes from |
 |---|---|---|---|
@@ -33,48 +35,66 @@ estimate.
 | node updates | one per 64 cycles | 64.00 | bench run `updates` |
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
-| setup and hold, routed partition, every corner and mode, 5% OCV | no negative slack | setup +25.5 ps (SS), hold +8.0 ps (FF, shift) | first full pass, mpe_agg |
-| setup at SS, top after tree and global route (flow's estimate) | no negative slack | -51.7 ps, TNS -2.1 ns; hold +2.6 ps | first full pass, mpe_tile |
-| partition utilization | 52% | 52.8% routed, 53.0% after the ECO | `make check-layout-agg` |
-| tile outline | square | 316.832 x 316.832 um | `doc/plan.rst`, Floorplan |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.43% (estimate); top not measured yet | sign-off `ir` |
-| hold buffers | under 10% of cell area | partition 6.47% (6.43% after the ECO) | `make check-layout-agg` |
-| SLVT share | at most 25% | partition 0% | `make check-layout-agg` |
+| setup and hold, routed partition, every corner and mode, 5% OCV | no negative slack | setup +26.0 ps (SS), hold +7.1 ps | sign-off `slack`, partition |
+| setup and hold, routed top, every corner and mode | no negative slack | setup -30.6 ps (SS, 36 endpoints); hold -92.5 ps (SS), -85.1 ps (FF), 398 to 577 endpoints | sign-off `slack`, top |
+| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | setup -30.56 ps; hold -91.98 ps (SS), -81.30 ps (FF) | `make flat-timing` |
+| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | 708.8 ps; 233.3 ps (SS), 167.8 ps (FF); pins up to 217 ps off budget | `make clock-checks` |
+| partition utilization | 52% | 53.0% (after the ECO) | `make check-layout-agg` |
+| tile outline | square | 316.832 x 316.832 um | `doc/plan.rst`, Floorplan; `make check-layout-tile` |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.43%; top 25.5% (VSS), 10.4% (VDD); estimates | sign-off `ir` |
+| power, workload | none | partition 26.8 mW, tile 145.6 mW (estimates) | sign-off `power` |
+| hold buffers | under 10% of cell area | partition 6.43%, top 7.42% | `make check-layout-agg`, `make check-layout-tile` |
+| SLVT share | at most 25% | 0% at both levels | `make check-layout-agg`, `make check-layout-tile` |
 | reserved M6 tracks | one in three free | partition: no wire on them | `make check-layout-agg` |
-| DRC, LVS, routing | clean | partition clean | sign-off `drc`, `lvs`, `routing` |
-| scan chains | at most 1,000 flops, one clock each | partition 4 x 788-789; top 8 x 831-832 (clk), 1 x 127 (reg_clk) | scan stitch report |
-| mutants | 26 of 30 and 14 of 20 | both levels pass | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | above 99% on both levels | `signoff run --only coverage` |
-| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | not measured: the top is not routed yet | `make clock-checks` |
+| DRC, LVS, routing | clean | partition clean; top: routing clean, 20 M5 bend markers (205 of 1,024 windows), LVS two shorts into partitions | sign-off `drc`, `lvs`, `routing` |
+| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,388 scan flops, all shift through the routed tile | `make scan-shift` |
+| mutants | 26 of 30 and 14 of 20 | both levels pass | sign-off `mutants` |
+| coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
 | four-state run after reset | no unknown control output | pass | `make xcheck` |
 
 ## What is closed and what is open
 
-Nothing is signed off: no `signoff run` at either level has given SIGNOFF PASS. `signoff/pending` lists
-each open item with its figure.
+Nothing is signed off: neither level has given SIGNOFF PASS. The partition's run ends SIGNOFF OPEN with
+`rtl` its only open check. The top's run ended SIGNOFF FAIL: nine checks open (`rtl`, `macros`, `ir`,
+`drc`, `lvs`, `slack`, `clocks`, `electrical`, `levels`); `structure` open on the reserved input bits,
+which are now listed (`signoff run --only structure` passes); and fourteen checks failed only because
+their pending rows, written before the top was routed, had nothing under them. Those rows are gone, and
+`signoff/pending` lists each open item with its figure.
 
 Closed:
 
 - The RTL of both levels, the bit-exact reference model and the bench (twelve runs), passing on RTL and on
-  the partition's final routed netlist; both throughput goals; mutant and coverage bars; both Murphi models.
-- The partition routed to GDS. Its whole sign-off run passes timing at every corner and mode, DRC, LVS,
-  routing, the power grid, IR drop (0.43%), crossings, equivalence, clocks and constraints. The
-  scan-control ECO on it (`make flow-agg-eco`) clears `electrical`.
-- The own checks of the partition's layout (hold-buffer area, SLVT share, utilization, outline, clock pin,
-  reserved M6 tracks, layer use) pass, and each own check fails on its bad input in `tests/cases/`.
+  the final netlists of both levels (`gatesim`); both throughput goals; mutant and coverage bars; both
+  Murphi models.
+- The partition routed to GDS with its scan-control ECO: every sign-off check but `rtl` passes, among them
+  slack at every corner and mode, electrical, parasitics, DRC, LVS, routing, grid, IR drop and power.
+- The top routed to GDS (no routing marker after eight passes). Its run passes placement, grid, routing,
+  parasitics, equivalence of the final against the synthesized netlist, crossings, constraints, power,
+  gate-level simulation, bench, coverage and mutants.
+- Own checks on the routed levels: layout checks of both levels (hold-buffer area, SLVT share,
+  utilization, channels, outline, pin windows, clock pins, reserved M6 tracks, layers), the scan shift
+  through all 25 chains of the routed tile, and the four-state run. Each own check fails on its bad input
+  in `tests/cases/`.
 
 Open, largest first:
 
-- The top's first full pass: its detailed routing was in its fourth pass (659 markers) at this commit, so
-  the top has no GDS, and its sign-off run, flat timing, the clock checks (insertion delay, skew,
-  budgets) and the scan shift through all 25 chains have not run on a routed tile.
-- Top setup: -51.7 ps at global routing (TNS 2.1 ns), on paths from the count register files to the ready
-  queue's clock-gate enables. The register files' twin clock buffers sit at the macros' pins, far from
-  the net that feeds them, and clock the macros late.
-- Partition `parasitics` after the ECO: eight nets of the new scan_out buffers have no parasitics in the
-  sign-off extraction, although routing traces them closed. The partition before the ECO passes it, and
-  fails `electrical` instead (scan_en unbuffered, scan_out ports on the chains' last flops).
-- Partition `rtl`: 384 registers of the combining buffer could not be paired by name with the RTL.
+- Top power grid: static drop of 25.5% on VSS and 10.4% on VDD against 2.2%, all of it in the north strip;
+  the cause is not found yet.
+- Top hold: -92.5 ps on 398 to 577 endpoints, from the partitions' read-back data outputs to the
+  read-back registers. The read-back registers' clock branch arrives at 664 ps against about 205 ps at
+  the partition pins: the top's tree was balanced against the partition's views from its tree stage, and
+  a repair buffer sits on that branch. The same tree gives 233 ps of skew and 709 ps of insertion delay
+  at SS (limits 100 and 595 ps); the register files are clocked late by their twin buffers.
+- Top LVS and macros: two shorts into u_agg0 and u_agg1, because the top was placed and routed with the
+  partition's abstract from its tree stage, whose obstructions differ from the final one's.
+- Top electrical: scan_en unbuffered (6,936 scan inputs) and two scan_out ports on chain flops. The
+  scripted ECO `make flow-tile-eco` (scan control, setup sizing and hold buffers on the routed top's
+  parasitics) was running when this was written and is not signed off.
+- Top setup: -30.6 ps in the update engine's adder stage (36 endpoints).
+- Top DRC: 20 markers of the rule that M5 may not bend, near (271.2, 143.8) um, in the 205 of 1,024
+  windows that the deck ran on.
+- `rtl` at both levels: registers that could not be paired by name with the RTL (384 in the partition's
+  combining buffer, 85 in the top's ready queue) and the logic they feed are unproved.
 - The partition's own tree spans 62 ps at SS, above the plan's 40 ps.
 - Detailed routing takes about two hours a level on 8 to 11 threads, most of it on M2.
 
@@ -116,9 +136,11 @@ Other targets:
     make flow-agg-N     the partition flow up to ORFS step N (for example place, cts, finish)
     make flow-tile-N    the same for the top
     make flow-agg-eco   the scan-control ECO on the routed partition (variant eco)
+    make flow-tile-eco  the ECO on the routed top: scan control, setup sizing and hold buffers on its
+                        extracted parasitics (variant eco)
     make flow-agg-views the partition's abstract and Liberty views, one session a corner
     make signoff        both levels to GDS from a clean checkout, the sign-off command on both, and the
-                        own checks (several hours)
+                        own checks (several hours); SIGNOFF_REBUILD=0 judges the build that is there
     make handoff        GDS, netlist, SPEF, SDC and database of both levels, with the partition's LEF
                         and Liberty, in build/handoff
 
