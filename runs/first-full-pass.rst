@@ -104,6 +104,11 @@ took 36 minutes and ended SIGNOFF OPEN, with ``rtl`` the only open check:
 
 Its figures are the partition's row in ``runs/signoff.csv``.
 
+The ECO script reads the database without the flow's cell policy, so ``repair_design`` built the
+scan_en tree from RVT buffers (29 BUFx6f and 118 BUFx8 of the RVT flavour), which the flow bars from
+the logic. Sign-off has no rule against them and scan_en is not timing-critical, but the partition's
+ECO does not yet follow the policy; the top's ECO applies it.
+
 Top clock tree and global routing
 ---------------------------------
 
@@ -184,8 +189,13 @@ A related cause is behind ``lvs`` and ``macros``: the top was placed and routed 
 layers differ from the final abstract's, and two top nets run through metal inside u_agg0 and u_agg1.
 The drop of the power grid rises only in the north strip, to 178 mV on VSS at its east end and 69 mV
 on VDD at its west end (bins of 40 um read from sign-off's voltage tables); in the channels between
-the partitions it stays under 40 mV, under the same M7 to M9 mesh and bump grid. Its cause is not
-found yet.
+the partitions it stays under 40 mV, under the same M7 to M9 mesh and bump grid. Read by row, the
+drop is in one row: the strip's first row, at y = 274.86 um, reaches 178 mV on VSS, and the rows
+above it at most 48 mV. Its VSS rail runs the tile's full width at y = 274.86 um, just past the 2 um
+halo that the partitions' grid keeps above their top edge (272.832 um), and a probe of the database
+found one via stack from it to the M5 straps, against 59 on each rail above it. The next run gives
+that rail its vias (or keeps cells out of that row); the top rows beside the register files (65 mV
+on VDD) want the same look.
 
 Own checks on the routed tile
 -----------------------------

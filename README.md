@@ -78,8 +78,9 @@ Closed:
 
 Open, largest first:
 
-- Top power grid: static drop of 25.5% on VSS and 10.4% on VDD against 2.2%, all of it in the north strip;
-  the cause is not found yet.
+- Top power grid: static drop of 25.5% on VSS and 10.4% on VDD against 2.2%. The worst is one row: the
+  north strip's first row has a VSS rail across the whole tile with one via stack to the straps, against
+  59 on each rail above (178 mV at its east end, at most 48 mV in the rows above).
 - Top hold: -92.5 ps on 398 to 577 endpoints, from the partitions' read-back data outputs to the
   read-back registers. The read-back registers' clock branch arrives at 664 ps against about 205 ps at
   the partition pins: the top's tree was balanced against the partition's views from its tree stage, and
