@@ -213,14 +213,26 @@ on M1 to M7, straps on M8 and M9).
 Top ECO
 -------
 
-``make flow-tile-eco`` runs ``flow/eco_scan.tcl`` on the routed top as the variant eco: setup by sizing
-and pin swaps and hold by buffers (the HB delay cells allowed), both on the routed top's extracted
-parasitics and the partition's final views, then the scan_out port buffers and the scan_en tree. Buffer
-moves in setup repair stopped the first try (RSZ-0074: the incremental global route holds no routes of
-routed nets), so setup is repaired by sizing alone. Before routing, the flow's own figures were setup
--18.7 ps and hold +10.0 ps (179 hold buffers), with 331 buffers on scan_en. The ECO does not touch the
-tree, the grid or the partition's abstract, so ``ir``, ``lvs``, ``macros`` and the clock targets stay
-open after it.
+``make flow-tile-eco`` (commit 649f1de, 8 threads) runs ``flow/eco_scan.tcl`` on the routed top as the
+variant eco: setup by sizing and pin swaps and hold by buffers (the HB delay cells allowed), both on the
+routed top's extracted parasitics and the partition's final views, then the scan_out port buffers and
+the scan_en tree. Buffer moves in setup repair stopped the first try (RSZ-0074: the incremental global
+route holds no routes of routed nets), so setup is repaired by sizing alone. Before routing, the
+flow's own figures were setup -18.7 ps (22 endpoints) and hold +10.0 ps, with 179 hold buffers, 331
+buffers on eight nets that ``repair_design`` found (scan_en among them) and 1,957 new cells in all.
+
+The router's first pass over the whole tile left 5,930 markers (30 minutes) and its second 1,005 (28
+minutes). The third stopped four minutes in:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_update/g_lane\[0\].u_lane/u_add/s1_high_sum_up\[2\]$_DFFE_PP_/D does not have access point
+   Error: eco_scan.tcl, 101 DRT-1231
+
+That register was neither resized nor moved; a new or resized neighbour left its pin no access point
+among the wires that the ECO kept. So the top ECO has no database, and ``electrical`` and ``slack``
+stay open on the routed base. The next try destroys the wires of every net on the cells next to a new
+or resized cell as well, before the incremental global route ends.
 
 Mutant survivors
 ----------------

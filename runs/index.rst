@@ -157,6 +157,17 @@ level's utilization (cells and macros over the core).
      - router: none; deck: see record
      - 7.42% of cell area in hold buffers
      - `first-full-pass.rst`
+   * - first full pass, mpe_tile eco
+     - mpe_tile
+     - commit fe59803
+     - ECO on the routed top (flow of 649f1de); detailed route stopped in its third pass (DRT-1231)
+     - -18.7 (flow, before routing)
+     - not read
+     - +10.0 (flow, before routing)
+     - none
+     - router: 1,005 markers after two passes
+     - 1,957 new cells
+     - `first-full-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

@@ -90,7 +90,8 @@ Open, largest first:
   partition's abstract from its tree stage, whose obstructions differ from the final one's.
 - Top electrical: scan_en unbuffered (6,936 scan inputs) and two scan_out ports on chain flops. The
   scripted ECO `make flow-tile-eco` (scan control, setup sizing and hold buffers on the routed top's
-  parasitics) was running when this was written and is not signed off.
+  parasitics) reached hold +10.0 ps and setup -18.7 ps before routing, but its detailed route stopped
+  in the third pass on a pin left without access (DRT-1231), so it has no database yet.
 - Top setup: -30.6 ps in the update engine's adder stage (36 endpoints).
 - Top DRC: 20 markers of the rule that M5 may not bend, near (271.2, 143.8) um, in the 205 of 1,024
   windows that the deck ran on.
