@@ -234,6 +234,28 @@ among the wires that the ECO kept. So the top ECO has no database, and ``electri
 stay open on the routed base. The next try destroys the wires of every net on the cells next to a new
 or resized cell as well, before the incremental global route ends.
 
+Register pairing in ``rtl``
+---------------------------
+
+The ``rtl`` check pairs the final netlist's registers with the RTL's by name, and both levels left some
+unpaired. The Yosys log of a rerun of the flow's synthesis steps shows why:
+
+.. code-block:: text
+
+   Widening base width of memory entry_word in module mpe_agg_buffer$mpe_agg.u_buffer by factor 4.
+   Removed top 3 bits (of 4) from FF cell mpe_tile.$driver$agg_rst_n ($dff).
+
+An array that is read whole (the combining buffer's ``entry_word``, 8 x 128, and the ready queue's
+``node``, ``tag`` and ``written``) is regrouped by ``opt_mem_widen`` before it becomes flops, so the
+netlist's ``entry_word[1][0]`` is the RTL's ``entry_word[4][0]``, and the check compares the wrong
+elements. ``wreduce`` merges the four partition reset copies ``agg_rst_n`` into one flop, which drives
+all four partitions. With the names mapped back, a Yosys ``equiv_induct`` run of the synthesized
+modules against the RTL proved every point (2,680 in the combining buffer, 508 in the ready queue;
+the same run without the mapping left 62 open). That run is an analysis, not a project check. The
+next synthesis maps the arrays to flops ahead of the memory passes (``memory_collect`` and
+``memory_map``, or ``memory -nowiden``) and keeps the reset copies, which asks for the whole flow of
+both levels again.
+
 Mutant survivors
 ----------------
 

@@ -95,8 +95,10 @@ Open, largest first:
 - Top setup: -30.6 ps in the update engine's adder stage (36 endpoints).
 - Top DRC: 20 markers of the rule that M5 may not bend, near (271.2, 143.8) um, in the 205 of 1,024
   windows that the deck ran on.
-- `rtl` at both levels: registers that could not be paired by name with the RTL (384 in the partition's
-  combining buffer, 85 in the top's ready queue) and the logic they feed are unproved.
+- `rtl` at both levels: synthesis regroups arrays that are read whole (384 registers of the partition's
+  combining buffer, 33 of the top's ready queue) and merges the four partition reset copies into one
+  flop, so these registers do not pair by name with the RTL. The fix is in synthesis and needs both
+  levels rebuilt.
 - The partition's own tree spans 62 ps at SS, above the plan's 40 ps.
 - Detailed routing takes about two hours a level on 8 to 11 threads, most of it on M2.
 
