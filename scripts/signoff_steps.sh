@@ -37,5 +37,16 @@ step clock_checks make clock-checks
 step scan_shift make scan-shift
 step four_state make xcheck
 
+# VERDICT
+# The sign-off command ends with status 0 on SIGNOFF OPEN too, so its verdict line decides.
+for run in agg_signoff tile_signoff; do
+  verdict=$(grep -h "^SIGNOFF " "$out/$run.log" 2>/dev/null | tail -n 1)
+  echo "$run: ${verdict:-no verdict line}"
+  case $verdict in
+    "SIGNOFF PASS"*) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
+
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
