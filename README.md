@@ -38,7 +38,7 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 | setup and hold, routed partition, every corner and mode, 5% OCV | no negative slack | setup +26.0 ps (SS), hold +7.1 ps | sign-off `slack`, partition |
 | setup and hold, routed top, every corner and mode | no negative slack | setup -30.6 ps (SS, 36 endpoints); hold -92.5 ps (SS), -85.1 ps (FF), 398 to 577 endpoints | sign-off `slack`, top |
 | flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | setup -30.56 ps; hold -91.98 ps (SS), -81.30 ps (FF) | `make flat-timing` |
-| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | 708.8 ps; 233.3 ps (SS), 167.8 ps (FF); pins up to 217 ps off budget | `make clock-checks` |
+| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | 708.8 ps; 233.3 ps (SS), 167.8 ps (FF); pins from 106 ps early to 93 ps late | `make clock-checks` |
 | partition utilization | 52% | 53.0% (after the ECO) | `make check-layout-agg` |
 | tile outline | square | 316.832 x 316.832 um | `doc/plan.rst`, Floorplan; `make check-layout-tile` |
 | static IR drop | 0.8% partition, 2.2% top | partition 0.43%; top 25.5% (VSS), 10.4% (VDD); estimates | sign-off `ir` |
@@ -83,8 +83,8 @@ Open, largest first:
   59 on each rail above (178 mV at its east end, at most 48 mV in the rows above).
 - Top hold: -92.5 ps on 398 to 577 endpoints, from the partitions' read-back data outputs to the
   read-back registers. The read-back registers' clock branch arrives at 664 ps against about 205 ps at
-  the partition pins: the top's tree was balanced against the partition's views from its tree stage, and
-  a repair buffer sits on that branch. The same tree gives 233 ps of skew and 709 ps of insertion delay
+  the partition pins: the top's tree and repairs used the partition's views from its tree stage, and a
+  repair buffer sits on that branch. The same tree gives 233 ps of skew and 709 ps of insertion delay
   at SS (limits 100 and 595 ps); the register files are clocked late by their twin buffers.
 - Top LVS and macros: two shorts into u_agg0 and u_agg1, because the top was placed and routed with the
   partition's abstract from its tree stage, whose obstructions differ from the final one's.
