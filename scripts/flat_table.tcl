@@ -81,3 +81,5 @@ if {[llength $problems] || ![llength $rows]} {
   exit 1
 }
 puts "RESULT flat timing run: complete, [llength $rows] sessions"
+# A slack miss fails the check as well, with a status of its own.
+if {[llength $misses]} { exit 2 }
