@@ -61,6 +61,13 @@ which are now listed (`signoff run --only structure` passes); and fourteen check
 their pending rows, written before the top was routed, had nothing under them. Those rows are gone, and
 `signoff/pending` lists each open item with its figure.
 
+`make signoff SIGNOFF_REBUILD=0` ran end to end on this build (commit 6ec7bec, 2 h 36 min): both
+sign-off runs ended SIGNOFF OPEN, the layout checks of both levels, the scan shift and the four-state
+run passed, and the clock checks and the floorplan checks of both placed levels failed. Its flat-timing
+step read PASS because the table script then failed only on a missing session; it now fails on the
+slack misses too, and `make signoff` now counts only SIGNOFF PASS as a passed level. The rebuild from a
+clean checkout has not run end to end.
+
 Closed:
 
 - The RTL of both levels, the bit-exact reference model and the bench (twelve runs), passing on RTL and on
