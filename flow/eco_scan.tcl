@@ -1,7 +1,6 @@
-# SCAN CONTROL ECO ON THE ROUTED PARTITION
-# The flow times scan_en only under case analysis, so nothing buffered it (3,189 scan inputs on one
-# net, 52 ns of slew), and the stitch left each scan_out port on the last flop of its chain. Both are
-# mended on the routed database: only new cells move, and only the nets they touch are routed again.
+# ECO STAGE ON A ROUTED LEVEL
+# Timing repair on the routed level's parasitics (with ECO_SPEF) and scan control for a level built
+# without it: only new cells move, and only the nets of new or re-mastered cells are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_FROM)/6_final.odb
@@ -47,36 +46,11 @@ if {[info exists ::env(ECO_SPEF)]} {
   report_worst_slack -min
 }
 
-# SCAN OUTPUT BUFFERS
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
-set touched {}
-foreach port [$block getBTerms] {
-  if {![string match scan_out* [$port getName]]} continue
-  set net [$port getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  # Plain names: a bracket inside a name is escaped one way in the netlist and another in the SPEF, and
-  # sign-off then finds no parasitics for the buffer's nets.
-  set base [string map {[ _ ] {}} [$port getName]]
-  set buffer [odb::dbInst_create $block $buffer_master "${base}_buffer"]
-  set port_net [odb::dbNet_create $block "${base}_port"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  $port disconnect
-  $port connect $port_net
-  set box [$port getBBox]
-  $buffer setLocation [$box xMin] [expr {[$box yMin] - 2000}]
-  $buffer setPlacementStatus PLACED
-  lappend touched $net $port_net
-  puts "ECO: [$port getName] buffered after [[$driver getInst] getName]"
-}
-
-# SCAN ENABLE TREE
-# Case analysis holds scan_en in both flow modes, which keeps repair from seeing its load.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design -verbose
-read_sdc $::env(ECO_FROM)/6_final.sdc
+# SCAN CONTROL
+# A level built before the flow buffered its scan control gets it here.
+source $::env(MPE_FLOW_DIR)/scan_control.tcl
+set touched [buffer_scan_outputs]
+repair_scan_enable $::env(ECO_FROM)/6_final.sdc
 
 # PLACE AND ROUTE THE NEW CELLS
 set new_cells 0

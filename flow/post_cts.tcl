@@ -71,6 +71,74 @@ foreach inst [$block getInsts] {
   puts "CTS: [$inst getName] placed at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
 }
 
+# PARTITION CLOCK PINS ON THE BUDGET
+# The tree builder balances each partition's clock pin, with the insertion delay of its view, against the
+# register tree's own sinks, which are mostly clock gates, not the flops behind them; on the first routed
+# top the pins arrived 72 to 92 ps before their budget at SS. With PARTITION_CLOCK_VIEW set, delay
+# buffers go before each partition pin, one at a time, until the pin's late arrival is within half a
+# buffer of the top flops' mean late arrival less the partition's insertion delay from the view.
+if {[env_var_exists_and_non_empty PARTITION_CLOCK_VIEW]} {
+  source $::env(MPE_FLOW_DIR)/../scripts/agg_insertion.tcl
+  set agg_insertion [agg_clock_insertion_ps $::env(PARTITION_CLOCK_VIEW)]
+  set delay_master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DELAY_CELL)]
+  if {$delay_master eq "NULL"} { error "CTS: no cell $::env(PARTITION_CLOCK_DELAY_CELL)" }
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mpe_agg"} { lappend partitions $inst }
+  }
+  if {![llength $partitions]} { error "CTS: PARTITION_CLOCK_VIEW is set but no partition is placed" }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in {mpe_agg fakeregfile_128x64 fakeram7_128x64}} continue
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} continue
+    set sum [expr {$sum + $late}]
+    incr count
+  }
+  if {!$count} { error "CTS: no top flop of clk has an arrival" }
+  set budget [expr {$sum / $count - $agg_insertion}]
+  puts [format "CTS: top flops' mean late arrival %.1f ps over %d pins, partition insertion %.1f ps, pin budget %.1f ps" \
+    [expr {$sum / $count}] $count $agg_insertion $budget]
+  foreach partition $partitions {
+    set name [$partition getName]
+    set iterm [$partition findITerm clk]
+    set step 20.0
+    for {set k 0} {$k < 12} {incr k} {
+      set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      set gap [expr {$budget - $arrival}]
+      if {$gap < $step / 2} break
+      set base [string map {[ _ ] {} / _} $name]
+      set buffer [odb::dbInst_create $block $delay_master "clkdelay_${base}_$k"]
+      set net [odb::dbNet_create $block "clkdelay_${base}_${k}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      [$buffer findITerm Y] connect $net
+      set box [$iterm getBBox]
+      $buffer setLocation [$box xMin] [$box yMax]
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set step [expr {max(5.0, [get_property [get_pins $name/clk] arrival_max_rise] - $arrival)}]
+    }
+    puts [format "CTS: %s/clk at %.1f ps late arrival after %d delay buffers (budget %.1f ps)" $name \
+      [get_property [get_pins $name/clk] arrival_max_rise] $k $budget]
+  }
+  detailed_placement
+  global_connect
+}
+
+# SCAN CONTROL
+# Buffered here, ahead of timing repair and routing, so that no ECO on the routed level is needed for it.
+source $::env(MPE_FLOW_DIR)/scan_control.tcl
+buffer_scan_outputs
+repair_scan_enable $::env(MPE_SDC)
+detailed_placement
+global_connect
+
 # PORT BUDGETS ON THE BUILT TREE
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree is
 # built, so the level's own SDC is read again before timing repair (the flow's copy of it is flattened).

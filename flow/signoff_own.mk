@@ -112,7 +112,7 @@ clock-checks-bad:
 	grep -q "FAIL sram pin u_update/u_weight_ram/u_macro/clk arrives at .* ps, budget 900.0 ps" $(FLAT_BAD)/budget.log
 	! $(FLAT_MAKE) clock-session-slow FLAT_RUN=bad/view \
 	  FLAT_AGG_VIEWS=tests/cases/clock_view_bad > $(FLAT_BAD)/view.log 2>&1
-	grep -q "clock checks: tests/cases/clock_view_bad/mpe_agg_slow.lib has no max_clock_tree_path arc on pin clk" \
+	grep -q "partition insertion: tests/cases/clock_view_bad/mpe_agg_slow.lib has no max_clock_tree_path arc on pin clk" \
 	  $(FLAT_BAD)/view.log
 	@echo "clock-checks rejects a wrong budget target and a view without the partition's insertion delay"
 

@@ -2,6 +2,21 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# ARRAYS AND REGISTER COPIES
+# An array that is read whole (8 x 128) is regrouped by opt_mem_widen in the memory passes (into 2 x 512),
+# and the netlist's element names then point at other elements of the RTL, so the equivalence check
+# pairs the wrong registers. Arrays become flops here, ahead of those passes, and each flop keeps its
+# element's name. SYNTH_KEEP_REGISTERS names registers that hold copies of one value (the partitions'
+# reset flops), which wreduce would fold into one flop: they are split bit by bit and kept.
+yosys proc
+memory_collect
+memory_map
+foreach reg [env_var_or_empty SYNTH_KEEP_REGISTERS] {
+  set flops "w:$reg %ci1:+\[Q\] w:$reg %d"
+  simplemap {*}$flops
+  setattr -set keep 1 {*}$flops
+}
+
 # COARSE SYNTHESIS
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 if {$::env(SYNTH_HIERARCHICAL)} {

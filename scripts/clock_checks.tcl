@@ -27,27 +27,9 @@ foreach row [lrange $rows 1 end] {
 if {$target eq ""} { error "clock checks: $budget_file has no target for corner $corner" }
 
 # PARTITION INSERTION DELAY
-# The rising max_clock_tree_path arc on pin clk of the partition's own view for this corner.
 set view $::env(MPE_AGG_LIB_DIR)/mpe_agg_$corner.lib
-if {![file readable $view]} { error "clock checks: no partition view $view" }
-set channel [open $view]
-set text [read $channel]
-close $channel
-if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> time_unit]} { error "clock checks: $view has no time_unit" }
-if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)\s*\{} $text pin_at]} { error "clock checks: $view has no pin clk" }
-set pin_text [string range $text [lindex $pin_at 1] end]
-if {[regexp -indices {\n\s*(pin|bus)\s*\(} $pin_text next_pin]} {
-  set pin_text [string range $pin_text 0 [lindex $next_pin 0]]
-}
-set agg_insertion ""
-foreach arc [lrange [split [regsub -all {timing\s*\(\s*\)} $pin_text "\x01"] "\x01"] 1 end] {
-  if {![regexp {timing_type\s*:\s*"?max_clock_tree_path"?\s*;} $arc]} continue
-  if {![regexp {cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"\s*([-0-9.eE+]+)\s*"} $arc -> agg_insertion]} {
-    error "clock checks: $view: max_clock_tree_path on pin clk has no scalar cell_rise"
-  }
-}
-if {$agg_insertion eq ""} { error "clock checks: $view has no max_clock_tree_path arc on pin clk" }
-if {$time_unit eq "ns"} { set agg_insertion [expr {$agg_insertion * 1000.0}] }
+source [file join [file dirname [info script]] agg_insertion.tcl]
+set agg_insertion [agg_clock_insertion_ps $view]
 
 # SINKS
 set srams {}

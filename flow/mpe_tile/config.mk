@@ -32,6 +32,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(MPE_ROOT)/flow/synth.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The four partition reset copies each drive one partition; synthesis keeps them apart.
+export SYNTH_KEEP_REGISTERS = agg_rst_n
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
@@ -64,6 +66,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(MPE_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MPE_ROOT)/flow/post_cts.tcl
+# The partition clock pins get delay buffers after the tree, up to their budget (the top flops' mean
+# arrival less the partition's insertion delay from its slow view).
+export PARTITION_CLOCK_VIEW = $(AGG_RESULTS)/mpe_agg_slow.lib
+export PARTITION_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export REPAIR_BUFFER_PERCENT = 40

@@ -25,8 +25,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-# The core grid's M7 straps cross each partition and take vias down to its M6 supply pins.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mpe_agg -halo {2.0 2.0 2.0 2.0}
+# The core grid's M7 straps cross each partition and take vias down to its M6 supply pins. The halo, where
+# the core grid's lower straps stop, is 1 um: the rows begin 2 um from a partition, and with a 2 um halo
+# the first row's rail lay at the straps' cut edge and got one via stack to M5 across the tile's width
+# (a 178 mV drop on the first routed top).
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mpe_agg -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # STRIP MACROS
