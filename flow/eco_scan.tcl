@@ -60,9 +60,34 @@ foreach inst [$block getInsts] {
 puts "ECO: $new_cells new cells"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# NETS TO ROUTE AGAIN
+# Pin access picks each cell's access points together with its row neighbours, so a new or resized cell
+# can move a neighbour's access points off the wires that reach it (DRT-1231 on the first top ECO, at an
+# unchanged register next to a resized one). The nets of every cell within a micron of a new or
+# re-mastered cell in its row are routed again with the cell's own.
+set changed {}
+set rows [dict create]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   set name [$inst getName]
-  if {[dict exists $old_names $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  if {![dict exists $old_names $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set reach [expr {[$block getDbUnitsPerMicron] * 1}]
+set reroute [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} { dict set reroute $other 1 }
+  }
+}
+puts "ECO: [llength $changed] new or re-mastered cells, nets of [dict size $reroute] cells routed again"
+foreach inst [dict keys $reroute] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched $net }

@@ -72,23 +72,27 @@ foreach inst [$block getInsts] {
 }
 
 # PARTITION CLOCK PINS ON THE BUDGET
-# The tree builder balances each partition's clock pin, with the insertion delay of its view, against the
-# register tree's own sinks, which are mostly clock gates, not the flops behind them; on the first routed
-# top the pins arrived 72 to 92 ps before their budget at SS. With PARTITION_CLOCK_VIEW set, delay
-# buffers go before each partition pin, one at a time, until the pin's late arrival is within half a
-# buffer of the top flops' mean late arrival less the partition's insertion delay from the view.
-if {[env_var_exists_and_non_empty PARTITION_CLOCK_VIEW]} {
-  source $::env(MPE_FLOW_DIR)/../scripts/agg_insertion.tcl
-  set agg_insertion [agg_clock_insertion_ps $::env(PARTITION_CLOCK_VIEW)]
-  set delay_master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DELAY_CELL)]
-  if {$delay_master eq "NULL"} { error "CTS: no cell $::env(PARTITION_CLOCK_DELAY_CELL)" }
-  set partitions {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "mpe_agg"} { lappend partitions $inst }
-  }
-  if {![llength $partitions]} { error "CTS: PARTITION_CLOCK_VIEW is set but no partition is placed" }
-  set_propagated_clock [all_clocks]
+# The tree builder balances the partitions' clock pins, with the insertion delay of their view, against
+# the register tree's own sinks, which are mostly clock gates and not the flops behind them, so on the
+# first routed top the pins arrived 72 to 92 ps before their budget at SS. With PARTITION_CLOCK_VIEW set,
+# each partition pin gets delay buffers, one at a time, until its late arrival is within half a buffer
+# of the top flops' mean late arrival less the partition's insertion delay.
+proc clock_delay_before {iterm master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
+}
+
+proc top_flop_mean {} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
@@ -99,33 +103,78 @@ if {[env_var_exists_and_non_empty PARTITION_CLOCK_VIEW]} {
     incr count
   }
   if {!$count} { error "CTS: no top flop of clk has an arrival" }
-  set budget [expr {$sum / $count - $agg_insertion}]
-  puts [format "CTS: top flops' mean late arrival %.1f ps over %d pins, partition insertion %.1f ps, pin budget %.1f ps" \
-    [expr {$sum / $count}] $count $agg_insertion $budget]
-  foreach partition $partitions {
-    set name [$partition getName]
-    set iterm [$partition findITerm clk]
+  return [expr {$sum / $count}]
+}
+
+if {[env_var_exists_and_non_empty PARTITION_CLOCK_VIEW]} {
+  source $::env(MPE_FLOW_DIR)/../scripts/agg_insertion.tcl
+  set agg_insertion [agg_clock_insertion_ps $::env(PARTITION_CLOCK_VIEW)]
+  set pin_master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DELAY_CELL)]
+  if {$pin_master eq "NULL"} { error "CTS: no delay cell $::env(PARTITION_CLOCK_DELAY_CELL)" }
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mpe_agg"} { lappend partitions [$inst getName] }
+  }
+  if {![llength $partitions]} { error "CTS: PARTITION_CLOCK_VIEW is set but no partition is placed" }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set mean [top_flop_mean]
+  puts [format "CTS: top flops' mean late arrival %.1f ps, partition insertion %.1f ps" $mean $agg_insertion]
+
+  # PARTITION PINS
+  set budget [expr {$mean - $agg_insertion}]
+  foreach name $partitions {
+    set iterm [[$block findInst $name] findITerm clk]
+    set base [string map {[ _ ] {} / _} $name]
     set step 20.0
     for {set k 0} {$k < 12} {incr k} {
       set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-      set gap [expr {$budget - $arrival}]
-      if {$gap < $step / 2} break
-      set base [string map {[ _ ] {} / _} $name]
-      set buffer [odb::dbInst_create $block $delay_master "clkdelay_${base}_$k"]
-      set net [odb::dbNet_create $block "clkdelay_${base}_${k}_net"]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-      [$buffer findITerm Y] connect $net
-      set box [$iterm getBBox]
-      $buffer setLocation [$box xMin] [$box yMax]
-      $buffer setPlacementStatus PLACED
-      estimate_parasitics -placement
+      if {$budget - $arrival < $step / 2} break
+      clock_delay_before $iterm $pin_master "clkdelay_${base}_$k"
       set step [expr {max(5.0, [get_property [get_pins $name/clk] arrival_max_rise] - $arrival)}]
     }
-    puts [format "CTS: %s/clk at %.1f ps late arrival after %d delay buffers (budget %.1f ps)" $name \
+    puts [format "CTS: %s/clk at %.1f ps after %d delay buffers, budget %.1f ps" $name \
       [get_property [get_pins $name/clk] arrival_max_rise] $k $budget]
+  }
+
+  # SRAM PINS
+  # A twin copies a leaf that reaches the root through buffers alone, and such leaves came latest on the
+  # first routed top (register files 43 to 73 ps after the mean at FF). A late twin is fed from one level
+  # further up its branch, an early one gets a delay buffer at its input, until its SRAM pins are within
+  # half a step of the top flops' mean.
+  foreach twin [$block getInsts] {
+    if {![string match clkbuf_sram_* [$twin getName]]} continue
+    set sram_pin ""
+    foreach iterm [[[$twin findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        set sram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+    if {$sram_pin eq ""} { error "CTS: [$twin getName] drives no SRAM clock pin" }
+    set step 20.0
+    set moves {}
+    for {set k 0} {$k < 8} {incr k} {
+      set arrival [get_property [get_pins $sram_pin] arrival_max_rise]
+      set late [expr {$arrival - $mean}]
+      if {abs($late) < $step / 2} break
+      if {$late > 0} {
+        set driver [[[$twin findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set up [[[$driver getInst] findITerm A] getNet]
+        [$twin findITerm A] disconnect
+        [$twin findITerm A] connect $up
+        estimate_parasitics -placement
+        lappend moves up
+      } else {
+        clock_delay_before [$twin findITerm A] $pin_master "clkdelay_[$twin getName]_$k"
+        lappend moves delay
+      }
+      set step [expr {max(5.0, abs([get_property [get_pins $sram_pin] arrival_max_rise] - $arrival))}]
+    }
+    puts [format "CTS: %s at %.1f ps (mean %.1f ps) after %s" $sram_pin \
+      [get_property [get_pins $sram_pin] arrival_max_rise] $mean [expr {[llength $moves] ? [join $moves ,] : "no change"}]]
   }
   detailed_placement
   global_connect
