@@ -97,7 +97,26 @@ foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# DETAILED ROUTE
+# Should a pin still be left without an access point (DRT-1231), its net loses its wires and the router
+# runs again, at most five times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} break
+  if {$attempt >= 5 || ![string match *DRT-1231* $message]} { error $message }
+  # The pin's name is only in the log.
+  set channel [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {![llength $pins]} { error "ECO: DRT-1231 without a pin name in the log: $message" }
+  set pin_name [lindex $pins end]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} { error "ECO: no instance for pin $pin_name: $message" }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  puts "ECO: $pin_name has no access point, [$net getName] routed again (attempt $attempt)"
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
