@@ -664,10 +664,12 @@ core_reset     core reset alone in mid-traffic, the credits after it, accesses i
 reg_reset      register reset alone with accesses in flight, at each phase of an access, links busy
 stress         random nodes, degrees, gaps, hot bursts and output stalls, with router jitter
 arith          FP32 additions at every exponent distance, with ties, sticky bits and cancellation,
-               in the partitions and in the update engine
+               in the partitions and in the update engine, and infinite, overflowing and subnormal
+               weights against zero, small, large and infinite features in every MAC lane
 buffer         one-bank streams that fill the combining buffer, read-backs answered from entries,
                read-backs against edge reads in either cycle of their window, bank patterns run
-               with no link stall allowed
+               with no link stall allowed, and edges to banks 1 to 3 in turn with read-backs of
+               bank 1 meeting them at every phase, again with no link stall allowed
 ============== =====================================================================================
 
 The assertions in the RTL are for simulation. They are off while the synchronized core reset is

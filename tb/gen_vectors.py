@@ -86,6 +86,54 @@ def probe_sign(lane):
     return lane % 2
 
 
+# SPECIAL WEIGHTS
+# Output 4m + l runs on MAC lane l. Group m = 0 and 1 multiply a feature by +inf and -inf, m = 2 takes
+# +inf and -inf on two features, and m = 3 has a subnormal weight and two products that overflow.
+# Column 15 is nonzero everywhere, so an infinite feature there gives no inf * 0.
+
+POSITIVE_INF = 0x7F80
+NEGATIVE_INF = 0xFF80
+LARGEST = 0x7F7F
+SPECIAL_FEATURES = [0x0000, 0x8000, 0x0040, 0x3F00, 0xBF00, 0x4000, 0x3E80, 0xC0A0, 0x3FC0, 0x8001]
+
+
+def special_matrix():
+    matrix = [[0] * model.FEATURES for _ in range(model.FEATURES)]
+    for output in range(model.FEATURES):
+        group = output // 4
+        row = matrix[output]
+        if group == 0:
+            row[0] = POSITIVE_INF
+            row[1] = ONE
+        elif group == 1:
+            row[2] = NEGATIVE_INF
+            row[3] = ONE
+        elif group == 2:
+            row[4] = POSITIVE_INF
+            row[5] = NEGATIVE_INF
+        else:
+            row[6] = 0x0040
+            row[7] = LARGEST
+            row[8] = LARGEST ^ (output & 1) << 15
+        row[15] = ONE ^ (output & 1) << 15
+    matrix[13][9] = 0x7FC1
+    return matrix
+
+
+def special_vector(rng, index):
+    """Finite features, with zeros, subnormals and small values on the columns of infinite weights.
+    The last two vectors put an infinity on column 15."""
+    count = len(SPECIAL_FEATURES)
+    features = [feature_value(rng) for _ in range(model.FEATURES)]
+    for column, shift in ((0, 0), (2, 3), (4, 5), (5, 1)):
+        features[column] = SPECIAL_FEATURES[(index + shift) % count]
+    features[7] = 0x3FC0 ^ (index & 1) << 15
+    features[8] = 0x3F80 | rng.getrandbits(7)
+    if index >= count:
+        features[15] = NEGATIVE_INF if index % 2 else POSITIVE_INF
+    return features
+
+
 # ADDER PATTERNS
 # A lane's round builds a 24-bit operand A from three byte-sized features, adds a feature B at a
 # chosen exponent distance, then subtracts the known upper part of the rounded sum R. What is left
@@ -1095,7 +1143,8 @@ def adder_rounds(rng, tie_share=0.25):
 
 
 def run_arith(script):
-    """FP32 adds at every exponent distance, with ties, sticky bits and cancellation, seen through a probe matrix."""
+    """FP32 adds at every exponent distance, with ties, sticky bits and cancellation, seen through a probe matrix,
+    and special weights in the update engine."""
     script.option("credit_delay", 1)
     script.option("out_credits", 8)
     script.option("drain_delay", 2)
@@ -1153,6 +1202,18 @@ def run_arith(script):
         features = adder_pattern(rng, 0, tie=rng.random() < 0.25) + adder_pattern(rng, 0, tie=rng.random() < 0.25)
         script.message(node, coef=ONE, features=features + [0, 0])
     script.sync()
+
+    # Infinite, huge and subnormal weights in every MAC lane, against features that are zero, small,
+    # large or infinite, so that each lane's products reach inf * 0 = NaN, inf * x and overflow.
+    script.note("special_weights_in_the_update_engine")
+    script.load_weights(1, special_matrix())
+    specials = [13 * index + 601 for index in range(len(SPECIAL_FEATURES) + 2)]
+    for node in specials:
+        script.set_expected(node, 1)
+    script.sync()
+    for index, node in enumerate(specials):
+        script.message(node, coef=ONE, features=special_vector(rng, index))
+    script.sync()
     script.write(model.REG_CTRL, 0)
     script.sync()
 
@@ -1178,7 +1239,8 @@ def one_bank_rounds(script, nodes, active, tie_share):
 
 
 def run_buffer(script):
-    """Combining buffer and bank arbitration: one-bank streams, read-backs against edge reads, bank patterns."""
+    """Combining buffer and bank arbitration: one-bank streams, read-backs against edge reads, bank patterns,
+    read-backs at every phase of the edge reads."""
     script.option("credit_delay", 1)
     script.option("out_credits", 8)
     script.option("drain_delay", 2)
@@ -1266,6 +1328,37 @@ def run_buffer(script):
     script.sync()
     for node in busy + [node for bank in range(BANKS) for node in streams[bank]]:
         script.message(node)
+    script.sync()
+
+    # Read-backs of bank 1 while the edges read banks 1, 2 and 3 in turn, so no two edges in a row
+    # want one bank. A read-back then takes its bank in the first cycle of its window or, when the
+    # edge read has it, in the second, and no edge cycle is lost. The degree-one nodes go in after
+    # a slot of each bank in turn, so their read-backs meet the edge reads at every phase, and at
+    # least 72 messages apart, so that node updates keep up.
+    turns = 90
+    regular = [node for _ in range(8) for bank in (1, 2, 3) for node in pool.take(bank, 1)]
+    singles = pool.take(1, 32)
+    for node in regular:
+        script.set_expected(node, turns)
+    for node in singles:
+        script.set_expected(node, 1)
+    script.sync()
+
+    script.note("read_back_phases")
+    since = 0
+    used = 0
+    for turn in range(turns):
+        if turn == 2:
+            script.mark("begin")
+        if turn == turns - 1:
+            script.mark("end", 0)
+        for index, node in enumerate(regular):
+            script.message(node)
+            since += 1
+            if since >= 72 and index % 3 == used % 3:
+                script.message(singles[used])
+                used += 1
+                since = 0
     script.sync()
 
 
