@@ -34,14 +34,14 @@ signoff:
 # ECO), with the partition's abstract and Liberty views for each corner.
 HANDOFF := $(BUILD)/handoff
 handoff:
-	for source in mpe_agg/eco mpe_tile/base; do \
+	for source in mpe_agg/base mpe_tile/base; do \
 	  level=$${source%/*}; \
 	  mkdir -p $(HANDOFF)/$$level && \
 	  for suffix in gds v spef sdc odb; do \
 	    cp $(FLOW_WORK)/results/asap7/$$source/6_final.$$suffix $(HANDOFF)/$$level/$$level.$$suffix || exit 1; \
 	  done; \
 	done
-	cp $(FLOW_WORK)/results/asap7/mpe_agg/eco/mpe_agg.lef $(FLOW_WORK)/results/asap7/mpe_agg/eco/mpe_agg_*.lib $(HANDOFF)/mpe_agg/
+	cp $(FLOW_WORK)/results/asap7/mpe_agg/base/mpe_agg.lef $(FLOW_WORK)/results/asap7/mpe_agg/base/mpe_agg_*.lib $(HANDOFF)/mpe_agg/
 
 .PHONY: handoff
 

@@ -37,9 +37,9 @@ flow-agg-views:
 .PHONY: flow-agg-gp flow-agg-views
 
 # ECO STAGES
-# Repairs on a routed level as its variant eco, with its own final report and GDS: the partition's scan
-# control, and at the top scan control with setup and hold repaired on the routed top's parasitics,
-# against the partition's final views.
+# Repairs on a routed level as its variant eco, with its own final report and GDS: scan control for a
+# level built without it, and at the top setup and hold repaired on the routed top's parasitics, against
+# the partition's final views.
 define ECO_STEPS
 	mkdir -p $(3)
 	$(ORFS) DESIGN_CONFIG=$(1) FLOW_VARIANT=eco ECO_FROM=$(2) $(4) \
@@ -60,7 +60,7 @@ TILE_ECO := $(FLOW_WORK)/results/asap7/mpe_tile/eco
 flow-tile-eco: $(TILE_ECO)/6_final.gds
 
 $(TILE_ECO)/6_final.gds: $(TILE_ECO_FROM)/6_final.odb $(abspath flow/eco_scan.tcl)
-	$(call ECO_STEPS,$(TILE_CONFIG),$(TILE_ECO_FROM),$(TILE_ECO),ECO_SPEF=$(TILE_ECO_FROM)/6_final.spef AGG_RESULTS=$(AGG_ECO))
+	$(call ECO_STEPS,$(TILE_CONFIG),$(TILE_ECO_FROM),$(TILE_ECO),ECO_SPEF=$(TILE_ECO_FROM)/6_final.spef AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/base)
 
 .PHONY: flow-agg-eco flow-tile-eco
 

@@ -1,11 +1,11 @@
 include = "signoff/mpe_agg.limits.toml"
 design = "designs/mpe_agg.json"
 
-# The routed partition after its scan-control ECO by default; -D variant=base judges it before the ECO,
-# and -D stage=3_place the placed database while the flow is short of it.
+# The routed partition by default; -D variant=eco judges it after an ECO stage, and -D stage=3_place the
+# placed database while the flow is short of it.
 [vars]
 stage = "6_final"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/mpe_agg/base/1_2_yosys.v"

@@ -53,9 +53,9 @@ model = "rtl/macros/fakeram_256x128.sv"
 
 [[macro]]
 name = "mpe_agg"
-lef = "build/flow/results/asap7/mpe_agg/eco/mpe_agg.lef"
-gds = "build/flow/results/asap7/mpe_agg/eco/6_final.gds"
-lib = { slow = "build/flow/results/asap7/mpe_agg/eco/mpe_agg_slow.lib", typical = "build/flow/results/asap7/mpe_agg/eco/mpe_agg_typical.lib", fast = "build/flow/results/asap7/mpe_agg/eco/mpe_agg_fast.lib" }
+lef = "build/flow/results/asap7/mpe_agg/base/mpe_agg.lef"
+gds = "build/flow/results/asap7/mpe_agg/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/mpe_agg/base/mpe_agg_slow.lib", typical = "build/flow/results/asap7/mpe_agg/base/mpe_agg_typical.lib", fast = "build/flow/results/asap7/mpe_agg/base/mpe_agg_fast.lib" }
 
 # MODES
 [[mode]]

@@ -5,7 +5,7 @@ BUILD ?= build
 PYTHON ?= python3
 SCAN_DIR := $(BUILD)/scan
 SCAN_TILE_NETLIST ?= $(BUILD)/flow/results/asap7/mpe_tile/base/6_final.v
-SCAN_AGG_NETLIST ?= $(BUILD)/flow/results/asap7/mpe_agg/eco/6_final.v
+SCAN_AGG_NETLIST ?= $(BUILD)/flow/results/asap7/mpe_agg/base/6_final.v
 
 scan-shift:
 	mkdir -p $(SCAN_DIR)
