@@ -66,3 +66,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MPE_ROOT)/flow/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
+# Design repair overfixes slew and load by a tenth: a 113-pin select net repaired at global route came
+# out of detailed routing at 320.3 ps of slew at FF, over the 320 ps limit.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
