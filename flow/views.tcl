@@ -25,4 +25,43 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 set name $::env(DESIGN_NAME)
 write_timing_model -scene $view_corner -library_name ${name}_$view_corner $::env(RESULTS_DIR)/${name}_$view_corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+set lef_path $::env(RESULTS_DIR)/$name.lef
+write_abstract_lef -bloat_occupied_layers $lef_path
+
+# OBSTRUCTIONS
+# The bloated obstructions span the shapes of each occupied layer, and so change from stage to stage (the
+# routed partition adds layers and reaches closer to the die edge). The abstract covers the whole die on
+# every routing layer of the partition instead, so that the one written after the floorplan, with which
+# the top can start, equals the final one.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
+set rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+  [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+set obs [list "  OBS"]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  lappend obs "    LAYER $layer ;" "     $rect"
+}
+lappend obs "  END"
+set file [open $lef_path]
+set lines [split [read $file] "\n"]
+close $file
+set out {}
+set inside 0
+set replaced 0
+foreach line $lines {
+  if {$line eq "  OBS"} {
+    if {$replaced} { error "Views: $lef_path has more than one OBS block" }
+    set inside 1
+    set replaced 1
+    lappend out {*}$obs
+  } elseif {$inside} {
+    if {$line eq "  END"} { set inside 0 }
+  } else {
+    lappend out $line
+  }
+}
+if {!$replaced || $inside} { error "Views: no complete OBS block in $lef_path" }
+set file [open $lef_path w]
+puts -nonewline $file [join $out "\n"]
+close $file
