@@ -95,14 +95,19 @@ proc clock_delay_before {iterm master name} {
 proc top_flop_mean {} {
   set sum 0.0
   set count 0
+  set low ""
+  set high ""
   foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
     if {[get_property [get_cells -of_objects $pin] ref_name] in {mpe_agg fakeregfile_128x64 fakeram7_128x64}} continue
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $late] || abs($late) > 1e6} continue
     set sum [expr {$sum + $late}]
+    if {$low eq "" || $late < $low} { set low $late }
+    if {$high eq "" || $late > $high} { set high $late }
     incr count
   }
   if {!$count} { error "CTS: no top flop of clk has an arrival" }
+  puts [format "CTS: %d top flops of clk, late arrival %.1f to %.1f ps" $count $low $high]
   return [expr {$sum / $count}]
 }
 
@@ -118,6 +123,49 @@ if {[env_var_exists_and_non_empty PARTITION_CLOCK_VIEW]} {
   if {![llength $partitions]} { error "CTS: PARTITION_CLOCK_VIEW is set but no partition is placed" }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+
+  # PARTITION BRANCH
+  # With the partition pins held off the tree (PARTITION_CLOCK_BRANCH), one buffer at the centre of the
+  # pins, fed from the clock root, drives a buffer at each pin; the delay buffers below then bring each
+  # pin to its budget.
+  if {[llength $::partition_clock_pins]} {
+    set root_net [$block findNet [lindex $::partition_clock_pins 0 1]]
+    if {$root_net eq "NULL"} { error "CTS: no clock root net [lindex $::partition_clock_pins 0 1]" }
+    set branch_master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_BRANCH_CELL)]
+    if {$branch_master eq "NULL"} { error "CTS: no branch cell $::env(PARTITION_CLOCK_BRANCH_CELL)" }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $::partition_clock_pins {
+      set box [[[$block findInst [lindex $entry 0]] findITerm clk] getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+    set count [llength $::partition_clock_pins]
+    set branch [odb::dbInst_create $block $branch_master clkbuf_partitions]
+    set branch_net [odb::dbNet_create $block clknet_partitions]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $root_net
+    [$branch findITerm Y] connect $branch_net
+    $branch setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $branch setPlacementStatus PLACED
+    foreach entry $::partition_clock_pins {
+      set name [lindex $entry 0]
+      set iterm [[$block findInst $name] findITerm clk]
+      set base [string map {[ _ ] {} / _} $name]
+      set leaf [odb::dbInst_create $block $branch_master "clkbuf_partition_$base"]
+      set leaf_net [odb::dbNet_create $block "clknet_partition_$base"]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm A] connect $branch_net
+      [$leaf findITerm Y] connect $leaf_net
+      $iterm connect $leaf_net
+      set box [$iterm getBBox]
+      $leaf setLocation [$box xMin] [$box yMin]
+      $leaf setPlacementStatus PLACED
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "CTS: partition branch from %s, %d pins" [$root_net getName] $count]
+  }
 
   set mean [top_flop_mean]
   puts [format "CTS: top flops' mean late arrival %.1f ps, partition insertion %.1f ps" $mean $agg_insertion]

@@ -66,9 +66,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(MPE_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MPE_ROOT)/flow/post_cts.tcl
-# The partition clock pins get delay buffers after the tree, up to their budget (the top flops' mean
-# arrival less the partition's insertion delay from its slow view).
+# The partition clock pins stay off the tree and get a branch of their own from the clock root after it,
+# with delay buffers up to their budget (the top flops' mean arrival less the partition's insertion delay
+# from its slow view). Balanced by the tree builder, the pins came five to seven buffers deep and the
+# register tree was delayed to match them: top flops at 547 to 752 ps at placement, against 368 to 533 ps
+# with the pins held off.
 export PARTITION_CLOCK_VIEW = $(AGG_RESULTS)/mpe_agg_slow.lib
+export PARTITION_CLOCK_BRANCH = 1
+export PARTITION_CLOCK_BRANCH_CELL = BUFx12_ASAP7_75t_L
 export PARTITION_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
