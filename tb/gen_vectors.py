@@ -345,6 +345,13 @@ class Script:
         most link stall cycles that its window may have (-1 for no limit)."""
         self.emit("mark %s %d" % (what, cycles))
 
+    def window(self, step, begin, end, stall=0):
+        """Marks the measured window: its begin at step begin and its end, with the stall limit, at end."""
+        if step == begin:
+            self.mark("begin")
+        if step == end:
+            self.mark("end", stall)
+
     def unmodelled(self, word):
         """A message whose outcome the caller models on copies of the tile."""
         self.messages += 1
@@ -463,10 +470,7 @@ def run_workload(script):
     script.note("steady")
     rounds = 130
     for turn in range(rounds):
-        if turn == 8:
-            script.mark("begin")
-        if turn == rounds - 4:
-            script.mark("end", 0)
+        script.window(turn, 8, rounds - 4)
         for slot in range(64):
             script.message(slots[slot])
     script.sync()
@@ -502,10 +506,7 @@ def run_random(script):
     script.note("random")
     total = 16000
     for index in range(total):
-        if index == 2000:
-            script.mark("begin")
-        if index == total - 200:
-            script.mark("end", -1)
+        script.window(index, 2000, total - 200, -1)
         script.message(script.rng.choice(nodes))
     script.sync()
     for node in nodes[:8]:
@@ -1313,10 +1314,7 @@ def run_buffer(script):
 
         script.note("bank_pattern_%s" % name)
         for turn in range(40):
-            if turn == 2:
-                script.mark("begin")
-            if turn == 38:
-                script.mark("end", 0)
+            script.window(turn, 2, 38)
             for node in slots:
                 script.message(node)
         script.sync()
@@ -1348,10 +1346,7 @@ def run_buffer(script):
     since = 0
     used = 0
     for turn in range(turns):
-        if turn == 2:
-            script.mark("begin")
-        if turn == turns - 1:
-            script.mark("end", 0)
+        script.window(turn, 2, turns - 1)
         for index, node in enumerate(regular):
             script.message(node)
             since += 1
