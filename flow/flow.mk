@@ -25,7 +25,10 @@ flow-tile-%:
 
 # PARTITION VIEWS
 # Liberty for each corner and the abstract, from the final partition or, to start the top early, from an
-# earlier stage (AGG_VIEWS_FROM=3_place).
+# earlier stage (AGG_VIEWS_FROM=2_floorplan AGG_VIEWS_VARIANT=early, with a copy of that stage's database
+# and SDC in the variant's folder). The abstract is the same from every stage, so the top can be
+# floorplanned and placed with the early views (AGG_RESULTS pointing at the variant) and take the final
+# ones from its tree stage on (make flow-tile-do-cts and the later do- steps).
 AGG_VIEWS_FROM ?= 6_final
 AGG_VIEWS_VARIANT ?= base
 flow-agg-views:
