@@ -9,6 +9,112 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# SLEW BY SIZING AND SPLITTING
+# Routed wires can leave a buffer's sinks over their slew limit where its estimate was under it (the
+# partition's 113-pin read-back select net at 341 ps against 320, a clock leaf of 13 flops at 76 ps at SS
+# against about 46 on its neighbours). Each buffer or clock gate whose sinks exceed ECO_SLEW_PS (data)
+# or ECO_CLOCK_SLEW_PS (clock pins) is moved up its family's drive strengths, one step a round. The wire
+# dominates on such nets (the select net's driver at BUFx24 still left 326 ps), so a driver that is
+# still over its limit at the top of its family gets a twin on the same inputs, which takes the half of
+# the sinks beyond the median of the longer side of their box, once. The nets of both are routed again
+# and the final extraction tells the result.
+proc next_drive {master_name} {
+  if {![regexp {^(BUF|ICG)x(\d+)(f?)_(.*)$} $master_name -> family drive fast suffix]} { return "" }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp "^${family}x(\\d+)(f?)_${suffix}\$" $name -> other]} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $name]} { set barred 1 } }
+      if {$barred || $other <= $drive || ($other == $drive && $name eq $master_name)} continue
+      if {$best eq "" || $other < $best_drive} {
+        set best $name
+        set best_drive $other
+      }
+    }
+  }
+  return $best
+}
+
+set ::eco_split [dict create]
+proc split_sinks {inst} {
+  set block [ord::get_db_block]
+  set out_name [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set net [[$inst findITerm $out_name] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set number [dict size $::eco_split]
+  set twin [odb::dbInst_create $block [$inst getMaster] "eco_split_$number"]
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {$input eq "NULL" || [$iterm isOutputSignal] || [$input getSigType] in {POWER GROUND}} continue
+    [$twin findITerm [[$iterm getMTerm] getName]] connect $input
+  }
+  set twin_net [odb::dbNet_create $block "eco_split_net_$number"]
+  $twin_net setSigType [$net getSigType]
+  [$twin findITerm $out_name] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  dict set ::eco_split [$inst getName] [$twin getName]
+  dict set ::eco_split [$twin getName] [$inst getName]
+}
+
+proc upsize_slow_drivers {} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set slow {}
+    foreach cell [concat [get_cells -hierarchical -filter "ref_name =~ BUF*"] [get_cells -hierarchical -filter "ref_name =~ ICG*"]] {
+      set out [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $out] != 1} continue
+      set net [get_nets -quiet -of_objects $out]
+      if {$net eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set db_net [[$inst findITerm [expr {[string match ICG* [get_property $cell ref_name]] ? "GCLK" : "Y"}]] getNet]
+      set clock [expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}]
+      set worst 0.0
+      foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [get_property $sink slew_max_rise]
+        if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+      }
+      set limit [expr {$clock ? $::env(ECO_CLOCK_SLEW_PS) : $::env(ECO_SLEW_PS)}]
+      if {$worst > $limit} { lappend slow [list $inst $worst $limit] }
+    }
+    if {![llength $slow]} break
+    foreach entry $slow {
+      lassign $entry inst worst limit
+      set from [[$inst getMaster] getName]
+      set to [next_drive $from]
+      if {$to eq ""} {
+        if {[dict exists $::eco_split [$inst getName]]} continue
+        split_sinks $inst
+        puts [format "ECO: %s (%s) drives %.1f ps against %.1f ps at the top of its family, sinks split" [$inst getName] $from $worst $limit]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $to]
+      puts [format "ECO: %s %s -> %s, sinks at %.1f ps against %.1f ps" [$inst getName] $from $to $worst $limit]
+    }
+  }
+}
+
 # FREE ROOM
 remove_fillers
 set locked {}
@@ -44,6 +150,7 @@ if {[info exists ::env(ECO_SPEF)]} {
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
   report_worst_slack -max
   report_worst_slack -min
+  upsize_slow_drivers
 }
 
 # SCAN CONTROL
@@ -90,7 +197,7 @@ puts "ECO: [llength $changed] new or re-mastered cells, nets of [dict size $rero
 foreach inst [dict keys $reroute] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched $net }
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched $net }
   }
 }
 foreach net [lsort -unique $touched] {

@@ -40,9 +40,9 @@ flow-agg-views:
 .PHONY: flow-agg-gp flow-agg-views
 
 # ECO STAGES
-# Repairs on a routed level as its variant eco, with its own final report and GDS: scan control for a
-# level built without it, and at the top setup and hold repaired on the routed top's parasitics, against
-# the partition's final views.
+# Repairs on a routed level as its variant eco, with its own final report and GDS: setup, hold and slew
+# repaired on the routed level's parasitics (at the top against the partition's final views), and scan
+# control for a level built without it.
 define ECO_STEPS
 	mkdir -p $(3)
 	$(ORFS) DESIGN_CONFIG=$(1) FLOW_VARIANT=eco ECO_FROM=$(2) $(4) \
@@ -56,7 +56,7 @@ AGG_ECO := $(FLOW_WORK)/results/asap7/mpe_agg/eco
 flow-agg-eco: $(AGG_ECO)/6_final.gds
 
 $(AGG_ECO)/6_final.gds: $(AGG_ECO_FROM)/6_final.odb $(abspath flow/eco_scan.tcl)
-	$(call ECO_STEPS,$(AGG_CONFIG),$(AGG_ECO_FROM),$(AGG_ECO),)
+	$(call ECO_STEPS,$(AGG_CONFIG),$(AGG_ECO_FROM),$(AGG_ECO),ECO_SPEF=$(AGG_ECO_FROM)/6_final.spef)
 
 TILE_ECO_FROM ?= $(FLOW_WORK)/results/asap7/mpe_tile/base
 TILE_ECO := $(FLOW_WORK)/results/asap7/mpe_tile/eco

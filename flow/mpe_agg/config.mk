@@ -70,3 +70,10 @@ export HOLD_SLACK_MARGIN = 15
 # out of detailed routing at 320.3 ps of slew at FF, over the 320 ps limit.
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
+
+# ECO STAGE
+# Slew that routing left over the limits is mended by sizing on the routed level: data pins are held to
+# 90% of the 320 ps limit, clock pins to 60 ps at SS (sign-off's clock slew limit is 60 ps at TT, which the
+# flow does not load; the partition's worst clock pin read 76.3 ps at SS and 71.8 ps at TT).
+export ECO_SLEW_PS = 288
+export ECO_CLOCK_SLEW_PS = 60

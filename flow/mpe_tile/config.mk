@@ -84,3 +84,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(MPE_ROOT)/flow/mpe_tile/grt_layers.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(MPE_ROOT)/flow/mpe_tile/final_rc.tcl
+
+# ECO STAGE
+# Slew that routing left over the limits is mended by sizing on the routed level: data pins are held to
+# 90% of the 320 ps limit, clock pins to 60 ps at SS (sign-off's clock slew limit is 60 ps at TT, which the
+# flow does not load; the partition's worst clock pin read 76.3 ps at SS and 71.8 ps at TT).
+export ECO_SLEW_PS = 288
+export ECO_CLOCK_SLEW_PS = 60
