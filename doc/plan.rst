@@ -487,9 +487,9 @@ Both trees are built by the flow's tree builder from BUFx12 cells, with clock wi
 which clocked the partition's banks about 170 ps ahead of its flops in a first run. The SRAM clock
 pins are therefore taken off the net before the tree is built. Afterwards each SRAM gets a twin of
 the nearest leaf buffer that drives flops and reaches the root through buffers alone, fed from the
-same net, so that it is clocked with those flops and the leaf keeps its load. The top's tree reads
-each partition's insertion delay from the partition's Liberty view (``max_clock_tree_path`` on
-``clk``) and balances the partition pins against its own flops with it.
+same net, so that it is clocked with those flops and the leaf keeps its load. The top's tree stage
+reads each partition's insertion delay from the partition's Liberty view (``max_clock_tree_path`` on
+``clk``) and budgets the partition pins with it, on a branch of their own (below).
 
 We plan every sink of the flat tile, SRAM clock pins included, at one target of about 450 ps from
 the tile pin at SS. A partition clock pin is budgeted at the target less that partition's measured
@@ -501,32 +501,38 @@ must lie in the same window. The latest arrival, 500 ps, leaves 95 ps below the 
 The budget is written for each corner in ``flow/clock_budget.csv``, which the clock checks read. At
 each corner the target is the mean arrival of the top's flops there, and a partition pin's budget is
 that target less the partition's insertion delay at the same corner, read from the partition's Liberty
-view. Until the routed tile was timed flat, the file held the planned 450 ps at SS and 270 ps at FF. It
-now holds the means that ``make clock-checks`` measured on the routed tile of the first full pass
-(``runs/first-full-pass.rst``): 573.8 ps at SS and 350.1 ps at FF, over 6,652 top flops of ``clk``.
+view. Until the routed tile was timed flat, the file held the planned 450 ps at SS and 270 ps at FF;
+after the first full pass it held that pass's means (573.8 and 350.1 ps). It now holds the means that
+``make clock-checks`` measured on the routed tile of the third pass (``runs/third-pass.rst``): 431.2 ps
+at SS and 262.6 ps at FF, over 6,655 top flops of ``clk``.
+
+The top's tree stage builds to this rule from placement estimates. The partition clock pins stay off
+the tree that the tree builder makes for the top's own registers and, after it, get a branch of their
+own from the clock root (one BUFx12 at the centre of the four pins and one at each pin), with delay
+buffers up to their budget if they come early. SRAM clock pins hang on a twin of a nearby leaf buffer,
+moved up its branch or delayed until it lies within half a step of the top flops' mean.
 
 ==================================== ================== ================== ============================
 clock pin                            SS                 FF                 source
 ==================================== ================== ================== ============================
-top flops and the 9 top macro pins   573.8              350.1              mean of the top's flops,
+top flops and the 9 top macro pins   431.2              262.6              mean of the top's flops,
                                                                            routed tile
-``u_aggk/clk`` budget                573.8 - 279.4      350.1 - 178.9      target less the view's
-                                     = 294.4            = 171.2            insertion delay
-``u_aggk/clk`` measured              202.0 to 222.2     122.3 to 136.4     routed tile, flat timing
-top flops measured                   495.1 to 658.1     296.8 to 429.2     routed tile, flat timing
-top macro pins measured              628.3 to 666.9     393.1 to 423.3     routed tile, flat timing
-partition sinks behind the pin       218 to 280         137 to 179         routed partition's views
+``u_aggk/clk`` budget                431.2 - 286.3      262.6 - 179.4      target less the view's
+                                     = 144.9            = 83.2             insertion delay
+``u_aggk/clk`` measured              173.5 to 176.0     111.4 to 113.7     routed tile, flat timing
+top flops measured                   370.6 to 541.8     229.9 to 367.3     routed tile, flat timing
+top macro pins measured              383.4 to 440.2     230.0 to 269.3     routed tile, flat timing
+partition banks measured             439.7 to 442.1     275.3 to 277.6     routed tile, flat timing
 ==================================== ================== ================== ============================
 
-Values are in ps. The first full pass misses this budget: the top's tree was balanced against the
-partition's views from its tree stage, and its own flops spread over 163 ps at SS, with the read-back
-branch latest; the partition pins come 72 to 92 ps before their budget and the partitions' banks up to 106 ps
-before the target, while the register files and the weight RAM, clocked by twin buffers placed at
-their pins, come 55 to 93 ps after it. Skew over the
-flat tile is 233.3 ps at SS and the latest sink, the weight RAM, is at 708.8 ps (limits 100 and 595 ps).
-The partition's own tree spans 62 ps at SS (218 to 280 ps), more than the planned 40 ps, because its
-flops sit behind 35 clock gates at different depths. The typical view gives 168 to 215 ps. Figures at
-macro clock pins are estimates.
+Values are in ps. The third pass misses this budget in part: the partition pins come 28.1 to 31.1 ps
+after their budget (two of them over the 30 ps tolerance), because the top flops' mean fell from
+474.7 ps at placement to 431.2 ps routed while the partition branch stayed where it was; register
+file 3 comes 47.8 ps before the target at SS. Skew over the flat tile is 171.2 ps at SS and 137.5 ps
+at FF (limit 100 ps), almost all of it the spread of the top's own flops behind their clock gates; the
+latest sink is at 576.3 ps, under the 595 ps limit. On the first full pass, whose tree balanced the
+partition pins inside the builder, the latest sink was at 708.8 ps and skew 233.3 ps at SS. Figures
+at macro clock pins are estimates.
 
 The macros' hold time of about 50 ps comes from the typical view and does not shrink at FF, where
 a flop's clock to output is about 20 ps. Every macro input therefore needs about 45 ps of added

@@ -169,6 +169,52 @@ level's utilization (cells and macros over the core).
      - 1,957 new cells
      - `first-full-pass.rst`
 
+   * - second pass, mpe_agg
+     - mpe_agg
+     - commit fe59803
+     - routed (flow of bbdf0dd), GDS, whole sign-off run: SIGNOFF FAIL (electrical; rtl only for a stale
+       pending row); build lost with the machine
+     - +26.9
+     - 0
+     - +10.3
+     - none
+     - none
+     - 4,629 um2
+     - `second-pass.rst`
+   * - second pass, mpe_tile
+     - mpe_tile
+     - commit fe59803
+     - global route (flow of 1d389c4); detailed route stopped when the machine was replaced
+     - -3.5 (flow)
+     - -0.005 (flow)
+     - +9.1 (flow)
+     - none
+     - not routed
+     - 4,633 hold buffers after the tree
+     - `second-pass.rst`
+   * - third pass, mpe_agg
+     - mpe_agg
+     - commit fe59803
+     - routed (flow of 2ba732e), GDS, whole sign-off run: SIGNOFF FAIL (electrical, clocks)
+     - +31.0
+     - 0
+     - +8.7
+     - none
+     - none
+     - 4,629 um2; 53.6% utilization (layout check)
+     - `third-pass.rst`
+   * - third pass, mpe_tile
+     - mpe_tile
+     - commit fe59803
+     - routed (flow of 2ba732e, top started from the partition's early views), GDS, whole sign-off run
+     - +25.4
+     - 0
+     - -49.0
+     - none
+     - router: none
+     - see record
+     - `third-pass.rst`
+
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.
 The earlier rows are the flow's own figures at placement.
