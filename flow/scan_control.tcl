@@ -32,10 +32,14 @@ proc buffer_scan_outputs {} {
   return $touched
 }
 
-# The scan_en tree: case analysis is lifted so that design repair sees the net's load, and the level's
-# constraints are read again afterwards.
+# The scan_en tree and, at the top, the test_mode net: case analysis is lifted so that design repair sees
+# their load, and the level's constraints are read again afterwards. The third pass's routed top left
+# test_mode unbuffered, one port net to ten pins across the tile, at 825 ps of slew against 320 ps.
 proc repair_scan_enable {sdc} {
-  unset_case_analysis [get_ports scan_en]
+  foreach name {scan_en test_mode} {
+    set port [get_ports -quiet $name]
+    if {[llength $port]} { unset_case_analysis $port }
+  }
   estimate_parasitics -placement
   repair_design -verbose
   read_sdc $sdc
