@@ -175,3 +175,8 @@ read:
    fast-shift           -             -         -     -39.17      -5156.09       380          0
 
 On the first full pass flat timing read setup -30.56 ps and hold -91.98 ps at SS and -81.30 ps at FF.
+
+``make scan-shift`` passed all 25 chains (19,379 scan flops) on the final netlists of both levels in
+393 s, ``make xcheck`` passed (25,238 cycles after reset), and ``make check-layout-tile`` and
+``make check-layout-agg`` passed every item (hold buffers 5.74% of the top's cell area and 7.43% of the
+partition's, SLVT 0%, partition utilization 53.6%).

@@ -47,7 +47,7 @@ typical-only, so every figure that rests on them is an estimate.
 | reserved M6 tracks | one in three free | partition: no wire on them | `make check-layout-agg` |
 | DRC, LVS, routing | clean | partition clean; top: LVS and routing clean, DRC see below | sign-off `drc`, `lvs`, `routing` |
 | slew | 320 ps data, 60 ps clock at TT | partition 341 ps on one 113-pin net, clock 71.8 ps on 17 pins; top 825 ps, 113 pins | sign-off `electrical`, `clocks` |
-| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,388 scan flops | `make scan-shift` |
+| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile | `make scan-shift` |
 | mutants | 26 of 30 and 14 of 20 | both levels pass | sign-off `mutants` |
 | coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
 | four-state run after reset | no unknown control output | pass | `make xcheck` |
@@ -73,7 +73,8 @@ Closed:
 - The clock tree's insertion delay (576.3 ps against 595 ps) in flat timing.
 - Own checks on the routed levels: layout checks of both levels (hold-buffer area, SLVT share,
   utilization, channels, outline, pin windows, clock pins, reserved M6 tracks, layers) and the
-  floorplan checks of both placed levels. Each own check fails on its bad input in `tests/cases/`.
+  floorplan checks of both placed levels, the scan shift through all 25 chains of the routed tile, and
+  the four-state run. Each own check fails on its bad input in `tests/cases/`.
 
 Open, largest first:
 
