@@ -41,6 +41,17 @@ extracted parasitics, repairs hold to its margin, then moves each buffer or cloc
 exceed 288 ps (data) or 60 ps at SS (clock pins) up its family's drive strengths, and gives a driver
 that is still over at the top of its family a twin on the same inputs for the far half of its sinks.
 
+The ECO stage ran on the routed partition beside the top's detailed route (4 threads). Its repair put
+in 24 hold buffers (hold +9.9 to +15.0 ps on the routed parasitics, flow), sized the select net's
+driver and the two clock leaves up to BUFx24 and then gave each a twin, and with scan control added
+125 cells and re-mastered 3; the nets of 535 cells were routed again. The router's first pass over the
+partition left 6,034 markers (33 min) and its second 725; the third stopped on a pin without access
+point (DRT-1231, a scan input in lane 1's adder), the stage destroyed that net's wires and ran the
+router again, whose first pass left 6,617 markers. It was stopped by hand in the next pass, after
+2 h 25 min, to give the machine to the top's sign-off run. The stage has no database on this build,
+and whether the twins mend the two slew misses is not known. The router treats the ECO as about half
+a full route (the partition's own first pass left 12,371 markers), which makes the stage slow.
+
 Top clock tree trials
 ---------------------
 

@@ -92,8 +92,9 @@ Open, largest first:
   register files (the strip's first row, the worst on the first full pass, is fixed).
 - Partition slew: one 113-pin read-back select net at 341 ps (limit 320) and two clock leaves of lane 0's
   adder at 71.8 ps at TT (limit 60). Sizing alone does not mend them (326 ps at BUFx24); the ECO stage
-  now also gives such a driver a twin for half its sinks, but its detailed route on this build had not
-  finished when the results were taken.
+  now also gives such a driver a twin for half its sinks, but its detailed route on this build was
+  stopped after 2 h 25 min (the router treats the ECO as about half a full route), so the effect is not
+  known.
 - Mutant survivors: 2 in the partition and 5 at the top in the third pass's runs. Six of them were traced
   through the RTL as unobservable at the tile's ports (`runs/second-pass.rst`, Bench; an analysis, not a
   proof); the top's survivor 28 (bit 3 of the adder's `s1_high_sum_up` hold path stuck at 0) has not been
