@@ -41,11 +41,11 @@ typical-only, so every figure that rests on them is an estimate.
 | partition utilization | 52% | 53.6% | `make check-layout-agg` |
 | tile outline | square | 316.832 x 316.832 um | `doc/plan.rst`, Floorplan; `make check-layout-tile` |
 | static IR drop | 0.8% partition, 2.2% top | partition passes; top 8.94% (VSS), 10.39% (VDD); estimates | sign-off `ir` |
-| power, workload | none | partition 26.8 mW (estimate) | sign-off `power` |
+| power, workload | none | partition 26.8 mW, tile 145.1 mW (estimates) | sign-off `power` |
 | hold buffers | under 10% of cell area | partition 7.43%, top 5.74% | `make check-layout-agg`, `make check-layout-tile` |
 | SLVT share | at most 25% | 0% at both levels | `make check-layout-agg`, `make check-layout-tile` |
 | reserved M6 tracks | one in three free | partition: no wire on them | `make check-layout-agg` |
-| DRC, LVS, routing | clean | partition clean; top: LVS and routing clean, DRC see below | sign-off `drc`, `lvs`, `routing` |
+| DRC, LVS, routing | clean | partition clean; top: LVS and routing clean, 28 M5 bend markers near (211.8, 143.8) um (205 of 1,024 windows) | sign-off `drc`, `lvs`, `routing` |
 | slew | 320 ps data, 60 ps clock at TT | partition 341 ps on one 113-pin net, clock 71.8 ps on 17 pins; top 825 ps, 113 pins | sign-off `electrical`, `clocks` |
 | scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile | `make scan-shift` |
 | mutants | 26 of 30 and 14 of 20 | both levels pass | sign-off `mutants` |
@@ -55,8 +55,15 @@ typical-only, so every figure that rests on them is an estimate.
 ## What is closed and what is open
 
 Nothing is signed off: neither level has given SIGNOFF PASS. The partition's run ended SIGNOFF FAIL on
-`electrical` and `clocks`, whose pending rows were written after the run; the top's run has its open
-checks in `signoff/pending`, each with its figure.
+`electrical` and `clocks`, whose pending rows were written after the run. The top's run ended SIGNOFF
+FAIL with six checks open (`ir`, `drc`, `slack`, `clocks`, `electrical`, `levels`) and three failed only
+because their pending rows, from the first full pass, had nothing under them any more (`rtl`, `macros`,
+`lvs`); those rows are gone. `signoff/pending` lists each open item with its figure.
+
+The third pass built both levels from synthesis on an empty build folder through the flow targets
+(the top started from the partition's early views, as `flow/flow.mk` describes) and ran both sign-off
+runs and the own checks by hand. `make signoff`, which does the same in one command, has not run end to
+end from a clean checkout.
 
 Closed:
 
@@ -82,14 +89,18 @@ Open, largest first:
   read-back register's scan input; flat timing reads -44.05 ps at FF on 344. The top's ECO stage
   (`make flow-tile-eco`: hold, setup and slew repair on the routed parasitics) has not run on this
   build.
-- Top data slew: 113 pins over 320 ps at SS, worst 825 ps at the core reset synchronizer's gates and
-  706 ps at a register-block wire buffer; the top's repairs work to the full limit (no margin).
+- Top data slew: 113 pins over 320 ps at SS, worst 825 ps on the `test_mode` port net (ten pins across
+  the tile, left unbuffered because design repair skips an input under case analysis; the tree stage
+  now lifts it as it does `scan_en`, not yet run), then 706 ps on a long wire between two repair
+  buffers of the register block; the top's repairs work to the full limit (no margin).
 - Clock skew over the flat tile: 171.2 ps at SS and 137.5 ps at FF against 100 ps, almost all the
   spread of the top's own flops behind their clock gates (370.6 to 541.8 ps at SS); port skew at the
   top 99.6 ps at SS on 5 of 376 port registers (limit 55.6 ps). Two partition pins are 31 ps late
   against a 30 ps tolerance, and register file 3 is 48 ps early.
 - Top IR drop: 8.94% on VSS and 10.39% on VDD against 2.2%, worst at the north-west corner beside the
   register files (the strip's first row, the worst on the first full pass, is fixed).
+- Top DRC: 28 markers of the rule that M5 may not bend, near (211.8, 143.8) um, in the 205 of 1,024
+  windows that the deck ran on.
 - Partition slew: one 113-pin read-back select net at 341 ps (limit 320) and two clock leaves of lane 0's
   adder at 71.8 ps at TT (limit 60). Sizing alone does not mend them (326 ps at BUFx24); the ECO stage
   now also gives such a driver a twin for half its sinks, but its detailed route on this build was
