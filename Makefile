@@ -30,8 +30,8 @@ signoff:
 .PHONY: help ci signoff
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints of each level from its final stage (the partition after its
-# ECO), with the partition's abstract and Liberty views for each corner.
+# GDS, netlist, parasitics and constraints of each level from its final stage (variant base at both
+# levels), with the partition's abstract and Liberty views for each corner.
 HANDOFF := $(BUILD)/handoff
 handoff:
 	for source in mpe_agg/base mpe_tile/base; do \
