@@ -155,7 +155,9 @@ The run took 56 min on 8 jobs, most of it the DRC deck (3,377 s, 28 markers of M
 143.8) um on 205 of 1,024 windows) and ended SIGNOFF FAIL: ``ir``, ``drc``, ``slack``, ``clocks``,
 ``electrical`` and ``levels`` open, and ``rtl``, ``macros`` and ``lvs`` failed only because their pending
 rows from the first full pass had nothing under them (rows removed). Power on the workload was 145.1 mW
-(an estimate). ``lvs``, ``macros`` and ``rtl`` pass at the top for the first time: the abstract is the final one, and
+(an estimate). With those rows gone, ``signoff run signoff/mpe_tile.toml --only rtl,macros,lvs`` passed
+all three, and ``signoff run signoff/mpe_agg.toml --only electrical,clocks`` read both partition checks
+OPEN under their new rows. ``lvs``, ``macros`` and ``rtl`` pass at the top for the first time: the abstract is the final one, and
 the top's synthesis keeps the four partition reset flops. The drop no longer peaks on the strip's first
 row (178 mV on the first full pass) but at the tile's north-west corner beside the register files.
 
