@@ -197,3 +197,15 @@ On the first full pass flat timing read setup -30.56 ps and hold -91.98 ps at SS
 393 s, ``make xcheck`` passed (25,238 cycles after reset), and ``make check-layout-tile`` and
 ``make check-layout-agg`` passed every item (hold buffers 5.74% of the top's cell area and 7.43% of the
 partition's, SLVT 0%, partition utilization 53.6%).
+
+
+Mutants
+-------
+
+Both sign-off runs passed ``mutants``. The partition's survivors are 3 and 109, the top's 5, 19, 28, 94
+and 109; all but the top's 28 were traced on the second pass. Survivor 28 holds bit 3 of the adder's
+stage-one register ``s1_high_sum_up`` at 0 on its hold path (``if (en)`` not taken). The adder's
+enable is ``p4_valid | p5_valid`` and ``p5_valid`` follows ``p4_valid`` every cycle without a stall
+(``rtl/mpe_agg_control.sv``), so stage one is loaded in every cycle with an edge in P4 and read by stage
+two in the next, which is also enabled; a value that the hold path changes is overwritten before any
+valid edge reads it. This is an analysis of the RTL, not a proof, and the mutant has no killing test.

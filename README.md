@@ -106,10 +106,9 @@ Open, largest first:
   now also gives such a driver a twin for half its sinks, but its detailed route on this build was
   stopped after 2 h 25 min (the router treats the ECO as about half a full route), so the effect is not
   known.
-- Mutant survivors: 2 in the partition and 5 at the top in the third pass's runs. Six of them were traced
-  through the RTL as unobservable at the tile's ports (`runs/second-pass.rst`, Bench; an analysis, not a
-  proof); the top's survivor 28 (bit 3 of the adder's `s1_high_sum_up` hold path stuck at 0) has not been
-  analysed and has no better test yet.
+- Mutant survivors: 2 in the partition and 5 at the top in the third pass's runs, each traced through the
+  RTL as unobservable at the tile's ports (`runs/second-pass.rst`, Bench, and `runs/third-pass.rst`,
+  Mutants); that is an analysis, not a proof, and none has a test that kills it.
 
 ## Layout of the repository
 
