@@ -9,6 +9,57 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# POWER GRID
+# With ECO_PDN_REBUILD, the supply wiring is built again from the level's PDN_TCL (and POST_PDN_TCL), so
+# that a grid changed above the signal layers, or one that lost shapes, reaches a routed level without
+# routing it again. The grid up to M6, its vias up to V6 and the M7 straps' tracks are the routing's
+# obstructions: the rebuilt grid may leave some out, but the stage stops if it adds or moves any.
+proc supply_shapes {} {
+  set shapes {}
+  foreach name {VDD VSS} {
+    foreach wire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          set layer [[$via getBottomLayer] getName]
+          if {$layer in {M7 M8}} continue
+          lappend shapes "$name V$layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        } else {
+          set layer [[$box getTechLayer] getName]
+          if {$layer in {M8 M9}} continue
+          # An M7 strap may end elsewhere: only its track is kept.
+          if {$layer eq "M7"} {
+            lappend shapes "$name M7 [$box xMin] [$box xMax]"
+          } else {
+            lappend shapes "$name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+          }
+        }
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+if {[info exists ::env(ECO_PDN_REBUILD)] && $::env(ECO_PDN_REBUILD)} {
+  set before [supply_shapes]
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    foreach port [$net getBTerms] { foreach pin [$port getBPins] { odb::dbBPin_destroy $pin } }
+  }
+  source $::env(PDN_TCL)
+  pdngen
+  if {[info exists ::env(POST_PDN_TCL)]} { source $::env(POST_PDN_TCL) }
+  set after [supply_shapes]
+  set old_shapes [dict create]
+  foreach shape $before { dict set old_shapes $shape 1 }
+  set added [lmap shape $after { if {[dict exists $old_shapes $shape]} continue; set shape }]
+  if {[llength $added]} {
+    error "ECO: the rebuilt grid adds or moves [llength $added] shapes or vias up to M7, first [lindex $added 0]"
+  }
+  puts "ECO: supply grid rebuilt, [llength $after] of [llength $before] shapes and vias up to M7 kept, none added"
+}
+
 # SLEW BY SIZING AND SPLITTING
 # Routed wires can leave a buffer's sinks over their slew limit where its estimate was under it (the
 # partition's 113-pin read-back select net at 341 ps against 320, a clock leaf of 13 flops at 76 ps at SS
@@ -127,6 +178,18 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set old_names [dict create]
 foreach inst [$block getInsts] { dict set old_names [$inst getName] 1 }
+# Each net's pins before the repairs: a net whose pins change (a pin swap, a new sink, a split) is
+# routed again even where no cell of its own is new or re-mastered.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set old_pins [$net getName] [net_pins $net] }
+}
 
 # TIMING REPAIR
 # With ECO_SPEF (the top), setup and hold are repaired first, on the routed database's extracted
@@ -144,6 +207,9 @@ if {[info exists ::env(ECO_SPEF)]} {
   foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
   report_worst_slack -max
   report_worst_slack -min
+  # Slew and capacitance on the routed parasitics first, with the margin that the flow's own repair
+  # left out at the top (long wires between repair buffers at up to 706 ps on the third pass's top).
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_buffering
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
@@ -165,6 +231,14 @@ foreach inst [$block getInsts] {
   if {![dict exists $old_names [$inst getName]]} { incr new_cells }
 }
 puts "ECO: $new_cells new cells"
+# A re-mastered cell keeps its place but may now overlap its neighbour: it is legalized with the new
+# cells, and its nets are routed again like theirs.
+foreach inst $locked {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -200,10 +274,44 @@ foreach inst [dict keys $reroute] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend touched $net }
   }
 }
+set pin_changes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+    lappend touched $net
+    incr pin_changes
+  }
+}
+puts "ECO: $pin_changes nets are new or have other pins"
 foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
+
+# GUIDES FOR THE NETS TO ROUTE ONLY
+# The router keeps the wires of a net that has them and routes its first three passes around them, but
+# it assigns tracks to every net that has guides, and the routed database holds the guides of the full
+# route: the third pass's partition ECO was routed as a whole (6,034 markers after the first pass, 2 h
+# 25 min). A net that keeps its wires loses its guides here; they are kept aside for a net whose wires
+# a later retry removes.
+set ::kept_guides [dict create]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  dict set ::kept_guides [$net getName] $guides
+  $net clearGuides
+  incr cleared
+}
+set to_route 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} { incr to_route }
+}
+puts "ECO: $cleared nets keep their wires, $to_route nets to route"
 
 # DETAILED ROUTE
 # Should a pin still be left without an access point (DRT-1231), its net loses its wires and the router
@@ -223,6 +331,12 @@ for {set attempt 1} {1} {incr attempt} {
   set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
   puts "ECO: $pin_name has no access point, [$net getName] routed again (attempt $attempt)"
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {![llength [$net getGuides]] && [dict exists $::kept_guides [$net getName]]} {
+    foreach guide [dict get $::kept_guides [$net getName]] {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -11,24 +11,24 @@ odb = "build/flow/results/asap7/mpe_tile/base/$stage.odb"
 gds = "build/flow/results/asap7/mpe_tile/base/6_final.gds"
 
 # POWER
-# The tile is fed at bumps on a 50 um grid, each taken at the nearest M9 strap of its rail (VDD straps at
-# x = 8.632 + 20 k um, VSS at 5.432 + 20 k um).
+# The tile is fed at bumps on a 50 um grid (25 + 50 k um in x and y), each taken at the nearest M9 strap
+# of its rail (2 um straps centred at x = 4.432 + 6 k um for VDD and 1.432 + 6 k um for VSS).
 [power]
 sources.VDD = [
-  ["M9", 28.632, 25.0], ["M9", 68.632, 25.0], ["M9", 128.632, 25.0], ["M9", 168.632, 25.0], ["M9", 228.632, 25.0], ["M9", 268.632, 25.0],
-  ["M9", 28.632, 75.0], ["M9", 68.632, 75.0], ["M9", 128.632, 75.0], ["M9", 168.632, 75.0], ["M9", 228.632, 75.0], ["M9", 268.632, 75.0],
-  ["M9", 28.632, 125.0], ["M9", 68.632, 125.0], ["M9", 128.632, 125.0], ["M9", 168.632, 125.0], ["M9", 228.632, 125.0], ["M9", 268.632, 125.0],
-  ["M9", 28.632, 175.0], ["M9", 68.632, 175.0], ["M9", 128.632, 175.0], ["M9", 168.632, 175.0], ["M9", 228.632, 175.0], ["M9", 268.632, 175.0],
-  ["M9", 28.632, 225.0], ["M9", 68.632, 225.0], ["M9", 128.632, 225.0], ["M9", 168.632, 225.0], ["M9", 228.632, 225.0], ["M9", 268.632, 225.0],
-  ["M9", 28.632, 275.0], ["M9", 68.632, 275.0], ["M9", 128.632, 275.0], ["M9", 168.632, 275.0], ["M9", 228.632, 275.0], ["M9", 268.632, 275.0],
+  ["M9", 22.432, 25.0], ["M9", 76.432, 25.0], ["M9", 124.432, 25.0], ["M9", 172.432, 25.0], ["M9", 226.432, 25.0], ["M9", 274.432, 25.0],
+  ["M9", 22.432, 75.0], ["M9", 76.432, 75.0], ["M9", 124.432, 75.0], ["M9", 172.432, 75.0], ["M9", 226.432, 75.0], ["M9", 274.432, 75.0],
+  ["M9", 22.432, 125.0], ["M9", 76.432, 125.0], ["M9", 124.432, 125.0], ["M9", 172.432, 125.0], ["M9", 226.432, 125.0], ["M9", 274.432, 125.0],
+  ["M9", 22.432, 175.0], ["M9", 76.432, 175.0], ["M9", 124.432, 175.0], ["M9", 172.432, 175.0], ["M9", 226.432, 175.0], ["M9", 274.432, 175.0],
+  ["M9", 22.432, 225.0], ["M9", 76.432, 225.0], ["M9", 124.432, 225.0], ["M9", 172.432, 225.0], ["M9", 226.432, 225.0], ["M9", 274.432, 225.0],
+  ["M9", 22.432, 275.0], ["M9", 76.432, 275.0], ["M9", 124.432, 275.0], ["M9", 172.432, 275.0], ["M9", 226.432, 275.0], ["M9", 274.432, 275.0],
 ]
 sources.VSS = [
-  ["M9", 25.432, 25.0], ["M9", 65.432, 25.0], ["M9", 125.432, 25.0], ["M9", 165.432, 25.0], ["M9", 225.432, 25.0], ["M9", 265.432, 25.0],
-  ["M9", 25.432, 75.0], ["M9", 65.432, 75.0], ["M9", 125.432, 75.0], ["M9", 165.432, 75.0], ["M9", 225.432, 75.0], ["M9", 265.432, 75.0],
-  ["M9", 25.432, 125.0], ["M9", 65.432, 125.0], ["M9", 125.432, 125.0], ["M9", 165.432, 125.0], ["M9", 225.432, 125.0], ["M9", 265.432, 125.0],
-  ["M9", 25.432, 175.0], ["M9", 65.432, 175.0], ["M9", 125.432, 175.0], ["M9", 165.432, 175.0], ["M9", 225.432, 175.0], ["M9", 265.432, 175.0],
-  ["M9", 25.432, 225.0], ["M9", 65.432, 225.0], ["M9", 125.432, 225.0], ["M9", 165.432, 225.0], ["M9", 225.432, 225.0], ["M9", 265.432, 225.0],
-  ["M9", 25.432, 275.0], ["M9", 65.432, 275.0], ["M9", 125.432, 275.0], ["M9", 165.432, 275.0], ["M9", 225.432, 275.0], ["M9", 265.432, 275.0],
+  ["M9", 25.432, 25.0], ["M9", 73.432, 25.0], ["M9", 127.432, 25.0], ["M9", 175.432, 25.0], ["M9", 223.432, 25.0], ["M9", 277.432, 25.0],
+  ["M9", 25.432, 75.0], ["M9", 73.432, 75.0], ["M9", 127.432, 75.0], ["M9", 175.432, 75.0], ["M9", 223.432, 75.0], ["M9", 277.432, 75.0],
+  ["M9", 25.432, 125.0], ["M9", 73.432, 125.0], ["M9", 127.432, 125.0], ["M9", 175.432, 125.0], ["M9", 223.432, 125.0], ["M9", 277.432, 125.0],
+  ["M9", 25.432, 175.0], ["M9", 73.432, 175.0], ["M9", 127.432, 175.0], ["M9", 175.432, 175.0], ["M9", 223.432, 175.0], ["M9", 277.432, 175.0],
+  ["M9", 25.432, 225.0], ["M9", 73.432, 225.0], ["M9", 127.432, 225.0], ["M9", 175.432, 225.0], ["M9", 223.432, 225.0], ["M9", 277.432, 225.0],
+  ["M9", 25.432, 275.0], ["M9", 73.432, 275.0], ["M9", 127.432, 275.0], ["M9", 175.432, 275.0], ["M9", 223.432, 275.0], ["M9", 277.432, 275.0],
 ]
 
 # STRUCTURE

@@ -77,3 +77,9 @@ export CAP_MARGIN = 10
 # flow does not load; the partition's worst clock pin read 76.3 ps at SS and 71.8 ps at TT).
 export ECO_SLEW_PS = 288
 export ECO_CLOCK_SLEW_PS = 60
+# Design repair on the routed parasitics, ahead of timing repair, with a margin of 10% on slew and load.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+# The M6 straps' vias changed after the third pass's routing (none whose M5 enclosure leaves its strap):
+# the ECO stage builds the grid again and checks that it adds nothing up to M7.
+export ECO_PDN_REBUILD = 1

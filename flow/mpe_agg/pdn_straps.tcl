@@ -10,9 +10,15 @@ set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
-set via [odb::dbVia_create $block VIA56_STRAP]
+set via [$block findVia VIA56_STRAP]
+set new_via [expr {$via eq "NULL"}]
+if {$new_via} { set via [odb::dbVia_create $block VIA56_STRAP] }
 foreach box [[$tech findVia VIA56] getBoxes] {
-  odb::dbBox_create $via [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  if {$new_via} { odb::dbBox_create $via [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+  if {[$box getTechLayer] eq $m5} {
+    set via_low [$box yMin]
+    set via_high [$box yMax]
+  }
 }
 set half_width [expr {round(0.016 * $units)}]
 set cut_offset [expr {round(0.029 * $units)}]
@@ -32,7 +38,9 @@ foreach net_name {VSS VDD} track_offset {0 0.064} {
   }
 
   set wire [odb::dbSWire_create $net ROUTED]
-  set pin [odb::dbBTerm_create $net $net_name]
+  # The ECO stage builds the grid again on a level that keeps its supply ports.
+  set pin [$block findBTerm $net_name]
+  if {$pin eq "NULL"} { set pin [odb::dbBTerm_create $net $net_name] }
   $pin setSigType [$net getSigType]
   $pin setIoType INOUT
   set count 0
@@ -40,7 +48,9 @@ foreach net_name {VSS VDD} track_offset {0 0.064} {
     set crossings {}
     foreach strap $straps {
       lassign $strap x low high
-      if {$y - $half_width >= $low && $y + $half_width <= $high} { lappend crossings $x }
+      # The via's M5 enclosure stays on the strap: one that stood 11 nm past a strap's end made a bend
+      # in M5, which the deck forbids (M5.AUX.3 on the third pass's top, at the partitions' pin edge).
+      if {$y + $via_low >= $low && $y + $via_high <= $high} { lappend crossings $x }
     }
     if {![llength $crossings]} continue
 

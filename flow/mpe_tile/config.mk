@@ -91,3 +91,9 @@ export PRE_FINAL_REPORT_TCL = $(MPE_ROOT)/flow/mpe_tile/final_rc.tcl
 # flow does not load; the partition's worst clock pin read 76.3 ps at SS and 71.8 ps at TT).
 export ECO_SLEW_PS = 288
 export ECO_CLOCK_SLEW_PS = 60
+# Design repair on the routed parasitics, ahead of timing repair, with a margin of 10% on slew and load.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+# The supply grid above the signal layers changed after the third pass's routing: the ECO stage builds it
+# again from the level's grid script and checks that nothing up to M7 moved.
+export ECO_PDN_REBUILD = 1

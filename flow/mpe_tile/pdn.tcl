@@ -13,8 +13,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+# M8 and M9 carry the tile's current from the bumps to the M7 straps, so they are wide and dense: 2 um
+# straps (the deck's widest) 1 um apart, a VSS and a VDD strap every 6 um. With 1.6 um straps every
+# 20 um, the third pass's routed top dropped 10.4% (VDD) and 8.9% (VSS); with this mesh built on that
+# database, a trial of sign-off's ir check read 3.4% and 3.6%, worst at the count RAMs. The M8 offset
+# keeps the M7 straps' ends where the earlier grid put them, but for two straps with no M7 wire near.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.452
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
