@@ -113,7 +113,10 @@ proc top_flop_mean {} {
 
 if {[env_var_exists_and_non_empty PARTITION_CLOCK_VIEW]} {
   source $::env(MPE_FLOW_DIR)/../scripts/agg_insertion.tcl
-  set agg_insertion [agg_clock_insertion_ps $::env(PARTITION_CLOCK_VIEW)]
+  # The mid-point of the view's maximum and minimum clock tree paths, so that the partition's flops lie
+  # about the target (see the clock checks).
+  set agg_insertion [expr {([agg_clock_insertion_ps $::env(PARTITION_CLOCK_VIEW)] + \
+    [agg_clock_insertion_ps $::env(PARTITION_CLOCK_VIEW) min_clock_tree_path]) / 2.0}]
   set pin_master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DELAY_CELL)]
   if {$pin_master eq "NULL"} { error "CTS: no delay cell $::env(PARTITION_CLOCK_DELAY_CELL)" }
   set partitions {}

@@ -1,7 +1,8 @@
 # PARTITION INSERTION DELAY
-# The rising max_clock_tree_path arc on pin clk of a partition timing view, in ps. Used by the clock checks
-# and by the top's tree stage, which budgets the partition clock pins with it.
-proc agg_clock_insertion_ps {view} {
+# The rising max_clock_tree_path arc (or another arc type) on pin clk of a partition timing view, in ps.
+# Used by the clock checks, by the top's tree stage, which budgets the partition clock pins with it, and by
+# the top's clock balance in the ECO stage.
+proc agg_clock_insertion_ps {view {arc_type max_clock_tree_path}} {
   if {![file readable $view]} { error "partition insertion: no partition view $view" }
   set channel [open $view]
   set text [read $channel]
@@ -14,12 +15,12 @@ proc agg_clock_insertion_ps {view} {
   }
   set insertion ""
   foreach arc [lrange [split [regsub -all {timing\s*\(\s*\)} $pin_text "\x01"] "\x01"] 1 end] {
-    if {![regexp {timing_type\s*:\s*"?max_clock_tree_path"?\s*;} $arc]} continue
+    if {![regexp "timing_type\\s*:\\s*\"?$arc_type\"?\\s*;" $arc]} continue
     if {![regexp {cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"\s*([-0-9.eE+]+)\s*"} $arc -> insertion]} {
-      error "partition insertion: $view: max_clock_tree_path on pin clk has no scalar cell_rise"
+      error "partition insertion: $view: $arc_type on pin clk has no scalar cell_rise"
     }
   }
-  if {$insertion eq ""} { error "partition insertion: $view has no max_clock_tree_path arc on pin clk" }
+  if {$insertion eq ""} { error "partition insertion: $view has no $arc_type arc on pin clk" }
   if {$time_unit eq "ns"} { set insertion [expr {$insertion * 1000.0}] }
   return $insertion
 }

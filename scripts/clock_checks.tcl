@@ -29,7 +29,11 @@ if {$target eq ""} { error "clock checks: $budget_file has no target for corner 
 # PARTITION INSERTION DELAY
 set view $::env(MPE_AGG_LIB_DIR)/mpe_agg_$corner.lib
 source [file join [file dirname [info script]] agg_insertion.tcl]
-set agg_insertion [agg_clock_insertion_ps $view]
+# A partition pin's budget places the partition's flops about the target: the target less the mid-point
+# of the view's maximum and minimum clock tree paths (the partition's flops spread over 71 ps at SS).
+set agg_insertion_max [agg_clock_insertion_ps $view]
+set agg_insertion_min [agg_clock_insertion_ps $view min_clock_tree_path]
+set agg_insertion [expr {($agg_insertion_max + $agg_insertion_min) / 2.0}]
 
 # SINKS
 set srams {}
@@ -93,7 +97,8 @@ foreach partition {u_agg0 u_agg1 u_agg2 u_agg3} {
 set misses {}
 set lines {}
 lappend lines "Clock targets of mpe_tile, corner $corner, mode $mode"
-lappend lines "Target $target ps from $budget_file; partition insertion [format %.1f $agg_insertion] ps from $view"
+lappend lines [format "Target %s ps from %s; partition insertion %.1f ps (mid-point of %.1f and %.1f ps) from %s" \
+  $target $budget_file $agg_insertion $agg_insertion_min $agg_insertion_max $view]
 lappend lines "Sinks: [llength $flops] flop and [llength $srams] SRAM clock pins"
 lappend lines ""
 lappend lines [format "%-16s %10s %10s  %-6s %s" check "figure ps" "limit ps" result pin]
