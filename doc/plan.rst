@@ -471,8 +471,14 @@ top         2.2%   15.4 mV                 5 x 2 mW = 10 mW
 tile        3.0%   21.0 mV                 58 mW
 =========== ====== ======================= ===========================================
 
-Strap widths and pitches are set in the power-grid scripts. The drop at each level is to be
-filled from the first IR run and is an estimate, because the macro power is assumed.
+Strap widths and pitches are set in the power-grid scripts. The top's M8 and M9 straps are 2 um wide
+(the widest the deck allows) and 1 um apart, a VSS and a VDD strap every 6 um, so that the mesh
+carries the current from the bumps to the M7 straps with little loss. The bumps stand at 25 + 50 k
+um in x and y, each taken at the nearest M9 strap of its rail. With straps of 1.6 um every 20 um,
+the third pass's routed top dropped 10.4% (VDD) and 8.9% (VSS), worst at the north-west corner; the
+ECO stage builds the wider mesh on a routed top without routing it again, since nothing below M8
+changes. The drop at each level is an estimate, because the macro power is assumed; the measured
+figures are in ``runs/index.rst``.
 
 Clock distribution
 ==================
@@ -493,8 +499,9 @@ reads each partition's insertion delay from the partition's Liberty view (``max_
 
 We plan every sink of the flat tile, SRAM clock pins included, at one target of about 450 ps from
 the tile pin at SS. A partition clock pin is budgeted at the target less that partition's measured
-insertion delay, planned at about 200 ps, which gives about 250 ps. The budget is met in flat
-timing within 30 ps. Each partition's tree is held within 40 ps (plus or minus 20 ps about its
+insertion delay, planned at about 200 ps, which gives about 250 ps. The insertion delay is the
+mid-point of the minimum and maximum clock tree paths of the partition's Liberty view, so that the
+partition's flops lie about the target. The budget is met in flat timing within 30 ps. Each partition's tree is held within 40 ps (plus or minus 20 ps about its
 mean). Partition sinks then lie within 450 +/- 50 ps, a 100 ps window, and the top's sinks
 must lie in the same window. The latest arrival, 500 ps, leaves 95 ps below the 595 ps limit.
 

@@ -77,20 +77,7 @@ foreach inst [$block getInsts] {
 # first routed top the pins arrived 72 to 92 ps before their budget at SS. With PARTITION_CLOCK_VIEW set,
 # each partition pin gets delay buffers, one at a time, until its late arrival is within half a buffer
 # of the top flops' mean late arrival less the partition's insertion delay.
-proc clock_delay_before {iterm master name} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  [$buffer findITerm Y] connect $net
-  set box [$iterm getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-}
+source $::env(MPE_FLOW_DIR)/clock_delay.tcl
 
 proc top_flop_mean {} {
   set sum 0.0
@@ -183,6 +170,7 @@ if {[env_var_exists_and_non_empty PARTITION_CLOCK_VIEW]} {
       set arrival [get_property [get_pins $name/clk] arrival_max_rise]
       if {$budget - $arrival < $step / 2} break
       clock_delay_before $iterm $pin_master "clkdelay_${base}_$k"
+      estimate_parasitics -placement
       set step [expr {max(5.0, [get_property [get_pins $name/clk] arrival_max_rise] - $arrival)}]
     }
     puts [format "CTS: %s/clk at %.1f ps after %d delay buffers, budget %.1f ps" $name \
@@ -220,6 +208,7 @@ if {[env_var_exists_and_non_empty PARTITION_CLOCK_VIEW]} {
         lappend moves up
       } else {
         clock_delay_before [$twin findITerm A] $pin_master "clkdelay_[$twin getName]_$k"
+        estimate_parasitics -placement
         lappend moves delay
       }
       set step [expr {max(5.0, abs([get_property [get_pins $sram_pin] arrival_max_rise] - $arrival))}]
