@@ -30,18 +30,18 @@ signoff:
 .PHONY: help ci signoff
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints of each level from its final stage (variant base at both
-# levels), with the partition's abstract and Liberty views for each corner.
+# GDS, netlist, parasitics and constraints of each level from its hand-off variant (AGG_VARIANT and
+# TILE_VARIANT, the ECO stage's), with the partition's abstract and Liberty views for each corner.
 HANDOFF := $(BUILD)/handoff
 handoff:
-	for source in mpe_agg/base mpe_tile/base; do \
+	for source in mpe_agg/$(AGG_VARIANT) mpe_tile/$(TILE_VARIANT); do \
 	  level=$${source%/*}; \
 	  mkdir -p $(HANDOFF)/$$level && \
 	  for suffix in gds v spef sdc odb; do \
 	    cp $(FLOW_WORK)/results/asap7/$$source/6_final.$$suffix $(HANDOFF)/$$level/$$level.$$suffix || exit 1; \
 	  done; \
 	done
-	cp $(FLOW_WORK)/results/asap7/mpe_agg/base/mpe_agg.lef $(FLOW_WORK)/results/asap7/mpe_agg/base/mpe_agg_*.lib $(HANDOFF)/mpe_agg/
+	cp $(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT)/mpe_agg.lef $(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT)/mpe_agg_*.lib $(HANDOFF)/mpe_agg/
 
 .PHONY: handoff
 
@@ -61,7 +61,7 @@ flow-tile-synth-ci:
 
 # LAYOUT PICTURE
 # doc/layout.png from the routed top: die, macros and cells colored by their top-level unit.
-PICTURE_ODB ?= $(FLOW_WORK)/results/asap7/mpe_tile/base/6_final.odb
+PICTURE_ODB ?= $(FLOW_WORK)/results/asap7/mpe_tile/$(TILE_VARIANT)/6_final.odb
 PYTHON_EXE ?= python3
 picture:
 	mkdir -p $(BUILD)/picture

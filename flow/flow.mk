@@ -13,6 +13,12 @@ ORFS = mkdir -p $(FLOW_WORK) && cd $(FLOW_WORK) && $(MAKE) --no-print-directory 
 AGG_CONFIG := $(abspath flow/mpe_agg/config.mk)
 TILE_CONFIG := $(abspath flow/mpe_tile/config.mk)
 
+# HAND-OFF VARIANTS
+# The variant of each level that sign-off, the own checks and the hand-off read: the ECO stage's, which
+# starts from the flow's variant base. The top's ECO stage reads the partition's hand-off views and GDS.
+AGG_VARIANT ?= eco
+TILE_VARIANT ?= eco
+
 flow-agg-%:
 	$(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) $*
 
@@ -63,7 +69,7 @@ TILE_ECO := $(FLOW_WORK)/results/asap7/mpe_tile/eco
 flow-tile-eco: $(TILE_ECO)/6_final.gds
 
 $(TILE_ECO)/6_final.gds: $(TILE_ECO_FROM)/6_final.odb $(abspath flow/eco_scan.tcl)
-	$(call ECO_STEPS,$(TILE_CONFIG),$(TILE_ECO_FROM),$(TILE_ECO),ECO_SPEF=$(TILE_ECO_FROM)/6_final.spef AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/base)
+	$(call ECO_STEPS,$(TILE_CONFIG),$(TILE_ECO_FROM),$(TILE_ECO),ECO_SPEF=$(TILE_ECO_FROM)/6_final.spef AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT))
 
 .PHONY: flow-agg-eco flow-tile-eco
 

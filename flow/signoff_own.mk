@@ -11,17 +11,17 @@ FLAT_RUN ?= $(FLAT_FROM)
 FLAT_OUT = $(BUILD)/flat/$(FLAT_RUN)
 FLAT_PLACED := $(BUILD)/flat/placed
 ifeq ($(FLAT_FROM),final)
-FLAT_TILE_NETLIST ?= $(FLAT_RESULTS)/mpe_tile/base/6_final.v
-FLAT_AGG_NETLIST ?= $(FLAT_RESULTS)/mpe_agg/base/6_final.v
-FLAT_TILE_SPEF ?= $(FLAT_RESULTS)/mpe_tile/base/6_final.spef
-FLAT_AGG_SPEF ?= $(FLAT_RESULTS)/mpe_agg/base/6_final.spef
+FLAT_TILE_NETLIST ?= $(FLAT_RESULTS)/mpe_tile/$(TILE_VARIANT)/6_final.v
+FLAT_AGG_NETLIST ?= $(FLAT_RESULTS)/mpe_agg/$(AGG_VARIANT)/6_final.v
+FLAT_TILE_SPEF ?= $(FLAT_RESULTS)/mpe_tile/$(TILE_VARIANT)/6_final.spef
+FLAT_AGG_SPEF ?= $(FLAT_RESULTS)/mpe_agg/$(AGG_VARIANT)/6_final.spef
 else
 FLAT_TILE_NETLIST ?= $(FLAT_PLACED)/mpe_tile.v
 FLAT_AGG_NETLIST ?= $(FLAT_PLACED)/mpe_agg.v
 FLAT_TILE_SPEF ?= $(if $(filter estimated,$(FLAT_FROM)),$(FLAT_PLACED)/mpe_tile.spef,none)
 FLAT_AGG_SPEF ?= $(if $(filter estimated,$(FLAT_FROM)),$(FLAT_PLACED)/mpe_agg.spef,none)
 endif
-FLAT_AGG_VIEWS ?= $(FLAT_RESULTS)/mpe_agg/base
+FLAT_AGG_VIEWS ?= $(FLAT_RESULTS)/mpe_agg/$(AGG_VARIANT)
 FLAT_BUDGET ?= flow/clock_budget.csv
 FLAT_TIMEOUT ?= 3600
 FLAT_SESSIONS := slow-func slow-shift fast-func fast-shift

@@ -1,11 +1,11 @@
 include = "signoff/mpe_agg.limits.toml"
 design = "designs/mpe_agg.json"
 
-# The routed partition by default; -D variant=eco judges it after an ECO stage, and -D stage=3_place the
-# placed database while the flow is short of it.
+# The routed partition after its ECO stage (the hand-off variant) by default; -D variant=base judges the
+# flow's own result, and -D stage=3_place -D variant=base the placed database.
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/mpe_agg/base/1_2_yosys.v"

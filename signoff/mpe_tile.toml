@@ -1,14 +1,18 @@
 include = "signoff/mpe_tile.limits.toml"
 design = "design.json"
 
-# The routed database by default; -D stage=3_place judges the placed one while the flow is short of it.
+# The routed top after its ECO stage, on the partition's ECO result (the hand-off variants), by default;
+# -D variant=base judges the flow's own result, -D stage=3_place -D variant=base the placed database, and
+# -D agg=base the partition's flow result.
 [vars]
 stage = "6_final"
+variant = "eco"
+agg = "eco"
 
 [files]
 synth = "build/flow/results/asap7/mpe_tile/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mpe_tile/base/$stage.odb"
-gds = "build/flow/results/asap7/mpe_tile/base/6_final.gds"
+odb = "build/flow/results/asap7/mpe_tile/$variant/$stage.odb"
+gds = "build/flow/results/asap7/mpe_tile/$variant/6_final.gds"
 
 # POWER
 # The tile is fed at bumps on a 50 um grid (25 + 50 k um in x and y), each taken at the nearest M9 strap
@@ -53,9 +57,9 @@ model = "rtl/macros/fakeram_256x128.sv"
 
 [[macro]]
 name = "mpe_agg"
-lef = "build/flow/results/asap7/mpe_agg/base/mpe_agg.lef"
-gds = "build/flow/results/asap7/mpe_agg/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/mpe_agg/base/mpe_agg_slow.lib", typical = "build/flow/results/asap7/mpe_agg/base/mpe_agg_typical.lib", fast = "build/flow/results/asap7/mpe_agg/base/mpe_agg_fast.lib" }
+lef = "build/flow/results/asap7/mpe_agg/$agg/mpe_agg.lef"
+gds = "build/flow/results/asap7/mpe_agg/$agg/6_final.gds"
+lib = { slow = "build/flow/results/asap7/mpe_agg/$agg/mpe_agg_slow.lib", typical = "build/flow/results/asap7/mpe_agg/$agg/mpe_agg_typical.lib", fast = "build/flow/results/asap7/mpe_agg/$agg/mpe_agg_fast.lib" }
 
 # MODES
 [[mode]]

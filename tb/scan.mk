@@ -1,11 +1,11 @@
 # SCAN SHIFT
 # The gate-level tile shifts a pseudo-random pattern through every chain in Icarus. The netlists default
-# to the final ones of both levels.
+# to the final ones of both levels' hand-off variants.
 BUILD ?= build
 PYTHON ?= python3
 SCAN_DIR := $(BUILD)/scan
-SCAN_TILE_NETLIST ?= $(BUILD)/flow/results/asap7/mpe_tile/base/6_final.v
-SCAN_AGG_NETLIST ?= $(BUILD)/flow/results/asap7/mpe_agg/base/6_final.v
+SCAN_TILE_NETLIST ?= $(BUILD)/flow/results/asap7/mpe_tile/$(TILE_VARIANT)/6_final.v
+SCAN_AGG_NETLIST ?= $(BUILD)/flow/results/asap7/mpe_agg/$(AGG_VARIANT)/6_final.v
 
 scan-shift:
 	mkdir -p $(SCAN_DIR)
