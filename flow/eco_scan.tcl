@@ -60,6 +60,16 @@ if {[info exists ::env(ECO_PDN_REBUILD)] && $::env(ECO_PDN_REBUILD)} {
   puts "ECO: supply grid rebuilt, [llength $after] of [llength $before] shapes and vias up to M7 kept, none added"
 }
 
+# GRID ONLY
+# With ECO_GRID_ONLY the stage ends here: the supply grid is rebuilt and nothing else changes, so no
+# signal net is routed again (variant grid). It serves where the routed level is judged with the new grid
+# before the repairs, whose incremental route takes about as long as a full one.
+if {[info exists ::env(ECO_GRID_ONLY)] && $::env(ECO_GRID_ONLY)} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
 # SLEW BY SIZING AND SPLITTING
 # Routed wires can leave a buffer's sinks over their slew limit where its estimate was under it (the
 # partition's 113-pin read-back select net at 341 ps against 320, a clock leaf of 13 flops at 76 ps at SS

@@ -51,10 +51,10 @@ flow-agg-views:
 # control for a level built without it.
 define ECO_STEPS
 	mkdir -p $(3)
-	$(ORFS) DESIGN_CONFIG=$(1) FLOW_VARIANT=eco ECO_FROM=$(2) $(4) \
+	$(ORFS) DESIGN_CONFIG=$(1) FLOW_VARIANT=$(notdir $(3)) ECO_FROM=$(2) $(4) \
 		run RUN_SCRIPT=$(abspath flow/eco_scan.tcl) RUN_LOG_NAME_STEM=5_eco
 	cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
-	$(ORFS) DESIGN_CONFIG=$(1) FLOW_VARIANT=eco $(4) do-6_report do-gds
+	$(ORFS) DESIGN_CONFIG=$(1) FLOW_VARIANT=$(notdir $(3)) $(4) do-6_report do-gds
 endef
 
 AGG_ECO_FROM ?= $(FLOW_WORK)/results/asap7/mpe_agg/base
@@ -71,7 +71,22 @@ flow-tile-eco: $(TILE_ECO)/6_final.gds
 $(TILE_ECO)/6_final.gds: $(TILE_ECO_FROM)/6_final.odb $(abspath flow/eco_scan.tcl)
 	$(call ECO_STEPS,$(TILE_CONFIG),$(TILE_ECO_FROM),$(TILE_ECO),ECO_SPEF=$(TILE_ECO_FROM)/6_final.spef AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT))
 
-.PHONY: flow-agg-eco flow-tile-eco
+# GRID STAGES
+# The ECO stage's supply grid alone on a routed level (ECO_GRID_ONLY), as variant grid: no signal net
+# changes, so nothing is routed again. The top's takes the partition's grid variant.
+AGG_GRID := $(FLOW_WORK)/results/asap7/mpe_agg/grid
+flow-agg-grid: $(AGG_GRID)/6_final.gds
+
+$(AGG_GRID)/6_final.gds: $(AGG_ECO_FROM)/6_final.odb $(abspath flow/eco_scan.tcl)
+	$(call ECO_STEPS,$(AGG_CONFIG),$(AGG_ECO_FROM),$(AGG_GRID),ECO_GRID_ONLY=1)
+
+TILE_GRID := $(FLOW_WORK)/results/asap7/mpe_tile/grid
+flow-tile-grid: $(TILE_GRID)/6_final.gds
+
+$(TILE_GRID)/6_final.gds: $(TILE_ECO_FROM)/6_final.odb $(abspath flow/eco_scan.tcl)
+	$(call ECO_STEPS,$(TILE_CONFIG),$(TILE_ECO_FROM),$(TILE_GRID),ECO_GRID_ONLY=1 AGG_RESULTS=$(AGG_GRID))
+
+.PHONY: flow-agg-eco flow-tile-eco flow-agg-grid flow-tile-grid
 
 # FLOORPLAN CHECKS
 # The placed design and the flow's settings against the floorplan and scan targets; the bad case must fail.
