@@ -31,7 +31,7 @@ signoff:
 
 # HAND-OFF VIEWS
 # GDS, netlist, parasitics and constraints of each level from its hand-off variant (AGG_VARIANT and
-# TILE_VARIANT, the ECO stage's), with the partition's abstract and Liberty views for each corner.
+# TILE_VARIANT, variant grid), with the partition's abstract and Liberty views for each corner.
 HANDOFF := $(BUILD)/handoff
 handoff:
 	for source in mpe_agg/$(AGG_VARIANT) mpe_tile/$(TILE_VARIANT); do \

@@ -12,18 +12,18 @@ cores=${FLOW_CORES:-8}
 # the partition's views makes the top's flow start again from synthesis, so the whole rebuild takes
 # several hours.
 if [ "${SIGNOFF_REBUILD:-1}" = 0 ]; then
-  echo "SKIP agg_flow agg_views agg_eco agg_eco_views tile_flow tile_eco: SIGNOFF_REBUILD=0, the existing build is judged"
+  echo "SKIP agg_flow agg_views agg_grid agg_grid_views tile_flow tile_grid: SIGNOFF_REBUILD=0, the existing build is judged"
 else
 step agg_flow make flow-agg-finish FLOW_CORES=$cores
 step agg_views make flow-agg-views FLOW_CORES=$cores
-# The ECO stage on the routed partition, and the views of its result, which the top's ECO stage reads.
-step agg_eco make flow-agg-eco FLOW_CORES=$cores
-step agg_eco_views make flow-agg-views AGG_VIEWS_VARIANT=eco FLOW_CORES=$cores
+# The supply grid rebuilt on the routed partition (variant grid), and the views of that variant.
+step agg_grid make flow-agg-grid FLOW_CORES=$cores
+step agg_grid_views make flow-agg-views AGG_VIEWS_VARIANT=grid FLOW_CORES=$cores
 
 # TOP TO GDS
-# The top's flow reads the partition's views of variant base, its ECO stage those of variant eco.
+# The top's flow reads the partition's views of variant base, its grid stage the partition's grid GDS.
 step tile_flow make flow-tile-finish FLOW_CORES=$cores
-step tile_eco make flow-tile-eco FLOW_CORES=$cores
+step tile_grid make flow-tile-grid FLOW_CORES=$cores
 fi
 
 # SIGN-OFF
@@ -34,8 +34,8 @@ step tile_signoff signoff run signoff/mpe_tile.toml -j 4
 # The floorplan and scan target check judges the placed database, before the tree, repair and fill.
 step agg_floorplan make check-floorplan-agg CHECK_ODB="$PWD/build/flow/results/asap7/mpe_agg/base/3_place.odb"
 step tile_floorplan make check-floorplan-tile CHECK_ODB="$PWD/build/flow/results/asap7/mpe_tile/base/3_place.odb"
-step agg_layout make check-layout-agg CHECK_ODB="$PWD/build/flow/results/asap7/mpe_agg/eco/6_final.odb"
-step tile_layout make check-layout-tile CHECK_ODB="$PWD/build/flow/results/asap7/mpe_tile/eco/6_final.odb"
+step agg_layout make check-layout-agg CHECK_ODB="$PWD/build/flow/results/asap7/mpe_agg/grid/6_final.odb"
+step tile_layout make check-layout-tile CHECK_ODB="$PWD/build/flow/results/asap7/mpe_tile/grid/6_final.odb"
 step flat_timing make flat-timing
 step clock_checks make clock-checks
 step scan_shift make scan-shift

@@ -1,11 +1,12 @@
 include = "signoff/mpe_agg.limits.toml"
 design = "designs/mpe_agg.json"
 
-# The routed partition after its ECO stage (the hand-off variant) by default; -D variant=base judges the
-# flow's own result, and -D stage=3_place -D variant=base the placed database.
+# The routed partition with its supply grid rebuilt (variant grid, the hand-off variant) by default;
+# -D variant=base judges the flow's own result, -D variant=eco the ECO stage's, and -D stage=3_place
+# -D variant=base the placed database.
 [vars]
 stage = "6_final"
-variant = "eco"
+variant = "grid"
 
 [files]
 synth = "build/flow/results/asap7/mpe_agg/base/1_2_yosys.v"

@@ -1,13 +1,13 @@
 include = "signoff/mpe_tile.limits.toml"
 design = "design.json"
 
-# The routed top after its ECO stage, on the partition's ECO result (the hand-off variants), by default;
-# -D variant=base judges the flow's own result, -D stage=3_place -D variant=base the placed database, and
-# -D agg=base the partition's flow result.
+# The routed top with its supply grid rebuilt, on the partition's grid variant (the hand-off variants), by
+# default; -D variant=base judges the flow's own result, -D variant=eco -D agg=eco the ECO stages', and
+# -D stage=3_place -D variant=base the placed database.
 [vars]
 stage = "6_final"
-variant = "eco"
-agg = "eco"
+variant = "grid"
+agg = "grid"
 
 [files]
 synth = "build/flow/results/asap7/mpe_tile/base/1_2_yosys.v"
