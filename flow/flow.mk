@@ -90,6 +90,22 @@ $(TILE_GRID)/6_final.gds: $(TILE_ECO_FROM)/6_final.odb $(abspath flow/eco_scan.t
 
 .PHONY: flow-agg-eco flow-tile-eco flow-agg-grid flow-tile-grid
 
+# The grid rebuild's check must stop the stage on a grid that moves shapes: here the partition's grid
+# script with its M5 straps 0.2 um off, on the routed partition.
+GRID_BAD := $(abspath $(BUILD)/grid_bad)
+flow-grid-bad:
+	mkdir -p $(GRID_BAD)
+	sed 's/-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3$$/-layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.5/' \
+		flow/mpe_agg/pdn.tcl > $(GRID_BAD)/pdn.tcl
+	! cmp -s flow/mpe_agg/pdn.tcl $(GRID_BAD)/pdn.tcl
+	! ($(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) FLOW_VARIANT=grid_bad ECO_FROM=$(AGG_ECO_FROM) ECO_GRID_ONLY=1 \
+		PDN_TCL=$(GRID_BAD)/pdn.tcl run RUN_SCRIPT=$(abspath flow/eco_scan.tcl) RUN_LOG_NAME_STEM=5_eco) \
+		> $(GRID_BAD)/run.log 2>&1
+	grep -q "ECO: the rebuilt grid adds or moves [0-9]* shapes or vias up to M7" $(GRID_BAD)/run.log
+	@echo "the grid rebuild stops on a grid script that moves the partition's M5 straps"
+
+.PHONY: flow-grid-bad
+
 # FLOORPLAN CHECKS
 # The placed design and the flow's settings against the floorplan and scan targets; the bad case must fail.
 check-floorplan-agg:
