@@ -4,6 +4,7 @@
 # parasitics from the placed databases, and FLAT_FROM=placed (no wires) or FLAT_FROM=estimated runs on them.
 FLAT_MAKE = $(MAKE) --no-print-directory -f $(FLAT_FRAGMENT)
 FLAT_FRAGMENT := $(lastword $(MAKEFILE_LIST))
+include $(dir $(FLAT_FRAGMENT))variants.mk
 BUILD ?= build
 FLAT_RESULTS := $(BUILD)/flow/results/asap7
 FLAT_FROM ?= final

@@ -2,6 +2,7 @@
 # The gate-level tile shifts a pseudo-random pattern through every chain in Icarus. The netlists default
 # to the final ones of both levels' hand-off variants.
 BUILD ?= build
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/variants.mk
 PYTHON ?= python3
 SCAN_DIR := $(BUILD)/scan
 SCAN_TILE_NETLIST ?= $(BUILD)/flow/results/asap7/mpe_tile/$(TILE_VARIANT)/6_final.v
