@@ -524,22 +524,24 @@ clock pin                            SS                 FF                 sourc
 ==================================== ================== ================== ============================
 top flops and the 9 top macro pins   431.2              262.6              mean of the top's flops,
                                                                            routed tile
-``u_aggk/clk`` budget                431.2 - 286.3      262.6 - 179.4      target less the view's
-                                     = 144.9            = 83.2             insertion delay
-``u_aggk/clk`` measured              173.5 to 176.0     111.4 to 113.7     routed tile, flat timing
-top flops measured                   370.6 to 541.8     229.9 to 367.3     routed tile, flat timing
-top macro pins measured              383.4 to 440.2     230.0 to 269.3     routed tile, flat timing
-partition banks measured             439.7 to 442.1     275.3 to 277.6     routed tile, flat timing
+``u_aggk/clk`` budget                431.2 - 250.9      262.6 - 159.3      target less the mid-point of
+                                     = 180.3            = 103.3            the view's clock tree paths
+``u_aggk/clk`` measured              174.6 to 177.1     112.0 to 114.2     routed tile, flat timing
+top flops measured                   371.6 to 543.7     230.6 to 367.5     routed tile, flat timing
+top macro pins measured              385.7 to 441.7     231.5 to 270.1     routed tile, flat timing
+partition banks measured             435.7 to 449.2     270.5 to 279.8     routed tile, flat timing
 ==================================== ================== ================== ============================
 
-Values are in ps. The third pass misses this budget in part: the partition pins come 28.1 to 31.1 ps
-after their budget (two of them over the 30 ps tolerance), because the top flops' mean fell from
-474.7 ps at placement to 431.2 ps routed while the partition branch stayed where it was; register
-file 3 comes 47.8 ps before the target at SS. Skew over the flat tile is 171.2 ps at SS and 137.5 ps
-at FF (limit 100 ps), almost all of it the spread of the top's own flops behind their clock gates; the
-latest sink is at 576.3 ps, under the 595 ps limit. On the first full pass, whose tree balanced the
-partition pins inside the builder, the latest sink was at 708.8 ps and skew 233.3 ps at SS. Figures
-at macro clock pins are estimates.
+Values are in ps, measured by ``make clock-checks`` on the hand-off variants (the third pass's routed
+levels with their supply grids rebuilt, run record "Fourth pass"). The partition pins meet their budget
+(3.3 to 5.7 ps early at SS, 8.6 to 10.9 ps late at FF); on the third pass, under the earlier rule
+(the view's maximum clock tree path as the insertion delay), they were 28 to 31 ps late at SS. Register file 3 comes 45.5
+ps before the target at SS. Skew over the flat tile is 172.1 ps at SS and 136.9 ps at FF (limit 100
+ps), almost all of it the spread of the top's own flops behind their clock gates and long-wire buffers,
+on top of the partition's own 71 ps at SS (its view's minimum and maximum clock tree paths, 215.4 and
+286.3 ps); the latest sink is at 578.3 ps, under the 595 ps limit. On the first full pass, whose tree
+balanced the partition pins inside the builder, the latest sink was at 708.8 ps and skew 233.3 ps at
+SS. Figures at macro clock pins are estimates.
 
 The macros' hold time of about 50 ps comes from the typical view and does not shrink at FF, where
 a flop's clock to output is about 20 ps. Every macro input therefore needs about 45 ps of added

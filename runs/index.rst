@@ -214,6 +214,54 @@ level's utilization (cells and macros over the core).
      - router: none
      - see record
      - `third-pass.rst`
+   * - fourth pass, mpe_agg, variant eco
+     - mpe_agg
+     - commit fe59803
+     - ECO stage on the third pass's routed partition (commit 27381c3): repairs, then an incremental route
+       stopped by hand at 1,265 markers after two DRT-1231 retries; no database
+     - not routed
+     - not routed
+     - not routed
+     - none
+     - 1,265 (router)
+     - 128 new cells
+     - `fourth-pass.rst`
+   * - fourth pass, mpe_agg, variant grid
+     - mpe_agg
+     - commit fe59803
+     - third pass's routed partition with its grid rebuilt (commit cd942e9), GDS, whole sign-off run:
+       SIGNOFF OPEN (electrical, clocks)
+     - +31.0
+     - 0
+     - +8.7
+     - none
+     - none
+     - 4,629 um2; 53.6% utilization (layout check)
+     - `fourth-pass.rst`
+   * - fourth pass, mpe_tile, variant eco
+     - mpe_tile
+     - commit fe59803
+     - ECO stage on the third pass's routed top (commit 27381c3): repairs, then an incremental route stopped
+       by DRT-1231 in its third pass; the retry was stopped by hand; no database
+     - not routed
+     - not routed
+     - not routed
+     - none
+     - 1,009 (router, second pass)
+     - 785 new cells
+     - `fourth-pass.rst`
+   * - fourth pass, mpe_tile, variant grid
+     - mpe_tile
+     - commit fe59803
+     - third pass's routed top with its M8/M9 mesh rebuilt and the partition's grid variant (commit
+       cd942e9), GDS, whole sign-off run: SIGNOFF OPEN (ir, slack, clocks, electrical, levels)
+     - +25.4
+     - 0
+     - -48.2
+     - none
+     - none
+     - see record
+     - `fourth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

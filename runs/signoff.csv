@@ -24,11 +24,11 @@ mpe_tile,core_area_um2,99724.6
 mpe_tile,die_area_um2,100383
 mpe_tile,excepted_endpoints,1588
 mpe_tile,exceptions,10
-mpe_tile,hold_slack_ns,-0.048968
+mpe_tile,hold_slack_ns,-0.048199
 mpe_tile,max_delays_ns,1.111
 mpe_tile,period_ns,1.111
-mpe_tile,power_mw,145.047
-mpe_tile,setup_slack_ns,0.025429
+mpe_tile,power_mw,145.05
+mpe_tile,setup_slack_ns,0.025366
 mpe_tile,synth_cells,31212
 mpe_tile,timed_endpoints,29507
 mpe_tile,wire_length_um,352514
