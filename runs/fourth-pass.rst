@@ -151,7 +151,8 @@ Own checks on the grid variants
 ``make scan-shift`` passed all 25 chains (19,379 scan flops, 436 s) on the grid netlists, and
 ``make check-layout-tile`` and ``make check-layout-agg`` on the grid databases passed every item (hold
 buffers 5.74% and 7.43%, SLVT 0%, partition utilization 53.6%; M8 and M9 straps of both rails
-present).
+present). ``make xcheck``, the four-state run on the RTL, passed again (25,238 cycles after
+reset).
 
 Clock budget rule
 -----------------
