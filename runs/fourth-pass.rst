@@ -36,15 +36,16 @@ wire runs (checked on the routed DEF); the M8 offset was chosen for that.
 The ECO stage
 -------------
 
-Two faults made the third pass's ECO stage slow, and both are mended (commit 27381c3):
+Two faults of the third pass's ECO stage are mended (commit 27381c3):
 
 - The router keeps a net's existing wires and routes its first three passes around them, but it
   assigns tracks to every net that has guides, and the routed database holds the guides of the full
-  route. The stage now clears the guides of every net that keeps its wires (kept aside for a retry):
-  on the partition, 36,484 nets keep their wires and 1,410 are routed; at the top 34,862 and 4,977.
+  route, so the third pass's ECO routed every net again. The stage now clears the guides of every net
+  that keeps its wires (kept aside for a retry): on the partition, 36,484 nets keep their wires and
+  1,410 are routed; at the top 34,862 and 4,977.
 - A re-mastered cell was not legalized, and a net whose pins changed without a new or re-mastered cell
-  of its own was not routed again. Both are now handled, by comparing every net's pins before and after
-  the repairs.
+  of its own was not routed again. Both are now handled, the second by comparing every net's pins
+  before and after the repairs.
 
 The stage also runs design repair on the extracted parasitics (10% margin) before timing repair, and
 with ``ECO_PDN_REBUILD`` rebuilds the supply grid from the level's grid scripts, stopping if any shape
