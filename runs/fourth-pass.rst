@@ -84,9 +84,16 @@ its results of that call are lost, so each retry routes everything again:
        retry was stopped in its first pass, since it could not end in time for a sign-off run in this
        session
 
-Why the partition's last markers stayed (M1 and M2 spacing, no change over four passes) was not found:
-the router writes its marker report only at its end. The next pass needs the retry to keep the routes
-of the failed call, or the pins without access found before routing, and a look at those markers.
+A probe after the session's runs (the stage's repairs and placement replayed on the routed partition,
+stopped before the route) found no new or re-mastered cell within 3 um of either partition flop whose
+pin lacked access (``sum[26]``, ``s1_high_sum[13]``), so the rule that reroutes the neighbours of
+changed cells does not reach the cause. Both are scan pins of unchanged flops whose nets were not among
+those routed again; a likely cause, not shown, is that pin access is worked out with the kept wires in
+place, so a pin that its own old wire covers gets no access point, and the router fails once a later
+pass rips up that net. Why the partition's last markers stayed (M1 and M2 spacing, no change over four
+passes) was not found either: the router writes its marker report only at its end. The next pass needs
+the retry to keep the routes of the failed call, or the pins without access found before routing, and a
+look at those markers.
 The stage can also stop after the grid (``ECO_GRID_ONLY``, variants grid), which routes nothing.
 
 Grid variants
