@@ -217,6 +217,34 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set old_pins [$net getName] [net_pins $net] }
 }
 
+# UNLOADED BUFFERS
+# A buffer or inverter whose output net reaches no sink and no port is taken out with that net, and its input
+# net is routed again since its pins change. A round of this stage before the split fix left drivers of
+# one sink so (15 at the top's first round, which the extraction wrote no parasitics for and flat timing
+# then stopped on).
+set unloaded {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+  set loads 0
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    lappend outputs $net
+    foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+    incr loads [llength [$net getBTerms]]
+  }
+  # The clock tree builder's dummy loads (clkload*) have no output net: they stay.
+  if {[llength $outputs] && !$loads} { lappend unloaded [list $inst $outputs] }
+}
+foreach entry $unloaded {
+  lassign $entry inst outputs
+  puts "ECO: [$inst getName] ([[$inst getMaster] getName]) drives no sink, removed"
+  odb::dbInst_destroy $inst
+  foreach net $outputs { odb::dbNet_destroy $net }
+}
+puts "ECO: [llength $unloaded] buffers or inverters without a sink removed"
+
 # TIMING REPAIR
 # With ECO_SPEF (the top), setup and hold are repaired first, on the routed database's extracted
 # parasitics and the cell policy of the flow. Hold may use the HB delay cells here, which the flow bars:

@@ -103,21 +103,23 @@ $(TILE_GRID)/6_final.gds: $(TILE_ECO_FROM)/6_final.odb $(abspath flow/eco_scan.t
 # CLOCK BALANCE AND ECO
 # The top's clock leaves balanced on its routed parasitics in a stage of its own (variant balance, not
 # routed), then the ECO stage on that database (variant balanced): repairs on the routed parasitics and a
-# whole route.
+# whole route. It starts from the top's first ECO round, whose whole route on the denser grid moved the
+# clock nets' wires (port skew 130.6 ps at SS against 99.5 before).
+TILE_BALANCE_FROM ?= $(TILE_ECO)
 TILE_BALANCE := $(FLOW_WORK)/results/asap7/mpe_tile/balance
 TILE_BALANCED := $(FLOW_WORK)/results/asap7/mpe_tile/balanced
 flow-tile-balance: $(TILE_BALANCE)/6_final.odb
 
-$(TILE_BALANCE)/6_final.odb: $(TILE_ECO_FROM)/6_final.odb $(abspath flow/balance_stage.tcl) $(abspath flow/clock_balance.tcl) $(abspath flow/routed_load.tcl)
+$(TILE_BALANCE)/6_final.odb: $(TILE_BALANCE_FROM)/6_final.gds $(abspath flow/balance_stage.tcl) $(abspath flow/clock_balance.tcl) $(abspath flow/routed_load.tcl)
 	mkdir -p $(TILE_BALANCE)
-	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) FLOW_VARIANT=balance ECO_FROM=$(TILE_ECO_FROM) ECO_SPEF=$(TILE_ECO_FROM)/6_final.spef \
+	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) FLOW_VARIANT=balance ECO_FROM=$(TILE_BALANCE_FROM) ECO_SPEF=$(TILE_BALANCE_FROM)/6_final.spef \
 		AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT) run RUN_SCRIPT=$(abspath flow/balance_stage.tcl) \
 		RUN_LOG_NAME_STEM=5_balance
 
 flow-tile-balanced: $(TILE_BALANCED)/6_final.gds
 
 $(TILE_BALANCED)/6_final.gds: $(TILE_BALANCE)/6_final.odb $(abspath flow/eco_scan.tcl) $(abspath flow/routed_load.tcl)
-	$(call ECO_STEPS,$(TILE_CONFIG),$(TILE_BALANCE),$(TILE_BALANCED),ECO_SPEF=$(TILE_ECO_FROM)/6_final.spef AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT))
+	$(call ECO_STEPS,$(TILE_CONFIG),$(TILE_BALANCE),$(TILE_BALANCED),ECO_SPEF=$(TILE_BALANCE_FROM)/6_final.spef AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT))
 
 .PHONY: flow-agg-eco flow-agg-eco2 flow-tile-eco flow-tile-eco2 flow-agg-grid flow-tile-grid flow-tile-balance flow-tile-balanced
 
