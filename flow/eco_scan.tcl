@@ -240,6 +240,8 @@ foreach inst [$block getInsts] {
 foreach entry $unloaded {
   lassign $entry inst outputs
   puts "ECO: [$inst getName] ([[$inst getMaster] getName]) drives no sink, removed"
+  # A later twin may take its name, and is then a new cell.
+  dict unset old_names [$inst getName]
   odb::dbInst_destroy $inst
   foreach net $outputs { odb::dbNet_destroy $net }
 }
