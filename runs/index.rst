@@ -323,6 +323,30 @@ level's utilization (cells and macros over the core).
      - not routed
      - 1,099 new cells
      - `fifth-pass.rst`
+   * - sixth pass, mpe_tile, variant eco2
+     - mpe_tile
+     - commit fe59803
+     - ECO stage (second round) on the first round's top against the partition's eco2 views (commit
+       63990ac), routed whole (2 h 34 min, 8 threads), GDS; whole sign-off run (see the record)
+     - -74.9
+     - -4.45
+     - -65.9 (SS, shift); -55.2 at FF in func
+     - none
+     - none (router)
+     - 6,177 um2 of standard cells; 1,032 new cells
+     - `sixth-pass.rst`
+   * - sixth pass, mpe_tile, variant balanced
+     - mpe_tile
+     - commit fe59803
+     - clock balance stage on the first round's top, then the ECO stage on it (commit 63990ac), routed
+       whole (2 h 50 min, 7 threads), GDS; sign-off's parasitics, slack, electrical and clocks only
+     - -96.5
+     - -5.00
+     - -66.9 (SS, shift); -64.8 at FF in func
+     - none
+     - none (router)
+     - 6,126 um2 of standard cells; 510 new cells
+     - `sixth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

@@ -11,8 +11,8 @@ count register files and one 128x64 weight RAM).
 
 ![Routed tile](doc/layout.png)
 
-The routed tile of the third pass with its supply grid rebuilt (run "fourth pass, mpe_tile, variant grid" in
-`runs/index.rst`, 316.8 x 316.8 um):
+The routed tile of the top's second ECO round, the hand-off variant (run "sixth pass, mpe_tile, variant
+eco2" in `runs/index.rst`, 316.8 x 316.8 um):
 the four partitions are the dark squares, with the four count register files (west) and the weight RAM
 (east) in the north strip. Colored cells are the top's units: update engine purple, ingress pink, ready
 queue blue, egress orange, broadcast green, counting red, read-back brown, register block cyan and
@@ -31,7 +31,11 @@ pass's, built from synthesis with the flow of commit 2ba732e, `runs/third-pass.r
 - the fifth pass (`runs/fifth-pass.rst`): the ECO stage on both levels, routing each level whole again
   (variant eco, flow of commit 8e422ad; the top on a denser supply grid), each read whole by `signoff
   run`; and its second round (variant eco2, flow of commit 6defc27): routed at the partition and read there
-  whole by `signoff run` there (SIGNOFF PASS); stopped in its route at the top.
+  whole by `signoff run` (SIGNOFF PASS); stopped in its route at the top;
+- the sixth pass (`runs/sixth-pass.rst`): the top's second ECO round (variant eco2, flow of commit
+  63990ac) against the signed-off partition, routed whole and read whole by `signoff run` and by the own
+  checks; and the clock balance stage with an ECO round on it (variant balanced), read by sign-off's
+  parasitics, slack, electrical and clocks alone.
 
 The SRAM views are abstract and typical-only, so every figure that rests on them is an estimate.
 
@@ -42,20 +46,20 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
 | setup and hold, routed partition, every corner and mode, 5% OCV | no negative slack | eco2: setup +11.0 ps (SS), hold +4.6 ps (FF), both modes; SIGNOFF PASS | sign-off `slack`, partition |
-| setup and hold, routed top, every corner and mode | no negative slack | grid: setup +25.4 ps, hold -48.2 ps (FF, 188 endpoints); eco: setup -20.7 ps (18 endpoints), hold -105.4 ps (FF, 352 endpoints) | sign-off `slack`, top |
-| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | grid: setup +25.37 ps; hold -12.57 ps (SS), -44.09 ps (FF, 341 endpoints) | `make flat-timing` |
-| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | grid: 578.3 ps; 172.1 ps (SS), 136.9 ps (FF); partition pins within 11 ps, register file 3 45.5 ps early | `make clock-checks` |
-| port skew at port registers | 55.6 ps | grid: 99.5 ps (SS); eco: 130.6 ps (SS) | sign-off `clocks`, top |
+| setup and hold, routed top, every corner and mode | no negative slack | eco2: setup -74.9 ps (114 endpoints), hold -65.9 ps (SS, shift), -55.2 ps (FF, func, 199 endpoints); eco: setup -20.7 ps, hold -105.4 ps (FF, 352); grid: setup +25.4 ps, hold -48.2 ps (FF, 188) | sign-off `slack`, top |
+| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | eco2: setup -74.92 ps; hold -65.89 ps (SS, shift), -55.16 ps (FF, func, 199 endpoints); grid: setup +25.37 ps, hold -44.09 ps (FF) | `make flat-timing` |
+| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | eco2: 644.9 ps (SS, 72 pins over); 233.3 ps (SS), 172.3 ps (FF); two partition pins 33 ps early, register files 0 to 2 up to 81.2 ps late; grid: 578.3 ps, 172.1 ps (SS) | `make clock-checks` |
+| port skew at port registers | 55.6 ps | eco2: 110.4 ps (SS); balanced: 91.0 ps; eco: 130.6 ps; grid: 99.5 ps | sign-off `clocks`, top |
 | partition utilization | 52% | 53.7% (eco2) | `make check-layout-agg` |
 | tile outline | square | 316.832 x 316.832 um | `doc/plan.rst`, Floorplan; `make check-layout-tile` |
 | static IR drop | 0.8% partition, 2.2% top | partition passes; top eco: 1.99% (VSS), 1.93% (VDD), passes; grid with the same bump plan: 2.63% and 2.62%; estimates | sign-off `ir` |
 | power, workload | none | partition 26.8 mW, tile 145.4 mW (eco; estimates) | sign-off `power` |
-| hold buffers | under 10% of cell area | partition 7.85% (eco2), top 5.74% (grid) | `make check-layout-agg`, `make check-layout-tile` |
+| hold buffers | under 10% of cell area | partition 7.85% (eco2), top 8.11% (eco2) | `make check-layout-agg`, `make check-layout-tile` |
 | SLVT share | at most 25% | 0% at both levels | `make check-layout-agg`, `make check-layout-tile` |
 | reserved M6 tracks | one in three free | partition: no wire on them | `make check-layout-agg` |
 | DRC, LVS, routing | clean | both levels clean on their grid and eco variants (DRC on sampled windows: 42 of 208 and 205 of 1,024) | sign-off `drc`, `lvs`, `routing` |
-| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top grid 825 ps on 116 pins, eco 757 ps on 80 pins | sign-off `electrical`, `clocks` |
-| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile (variant grid) | `make scan-shift` |
+| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top eco2 703 ps on 61 pins at SS (eco 757 ps on 80, grid 825 ps on 116) | sign-off `electrical`, `clocks` |
+| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile (variant eco2) | `make scan-shift` |
 | mutants | 26 of 30 and 14 of 20 | both levels pass | sign-off `mutants` |
 | coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
 | four-state run after reset | no unknown control output | pass | `make xcheck` |
