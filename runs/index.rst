@@ -327,7 +327,8 @@ level's utilization (cells and macros over the core).
      - mpe_tile
      - commit fe59803
      - ECO stage (second round) on the first round's top against the partition's eco2 views (commit
-       63990ac), routed whole (2 h 34 min, 8 threads), GDS; whole sign-off run (see the record)
+       63990ac), routed whole (2 h 34 min, 8 threads), GDS; whole sign-off run: SIGNOFF OPEN (26
+       checks pass; slack, clocks, electrical open)
      - -74.9
      - -4.45
      - -65.9 (SS, shift); -55.2 at FF in func

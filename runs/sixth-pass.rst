@@ -106,8 +106,13 @@ Whole sign-off run on the hand-off variant
 ------------------------------------------
 
 ``signoff run signoff/mpe_tile.toml -D variant=eco2 -D agg=eco2 -j 12 --record --out
-build/signoff/tile_eco2``: see the row "sixth pass, mpe_tile, variant eco2" in ``runs/index.rst`` and
-``runs/signoff.csv``.
+build/signoff/tile_eco2`` (46 min; ``drc`` 2,740 s on 205 of 1,024 windows, beside the own checks below)
+ended SIGNOFF OPEN: 26 checks passed, and ``slack``, ``clocks`` and ``electrical`` are open with the
+figures above, each listed in ``signoff/pending``. Among those that pass: ``drc``, ``lvs``, ``routing``,
+``macros``, ``grid``, ``parasitics``, ``gatesim``, ``rtl``, ``equiv``, ``mutants``, ``levels`` (the
+partition's run on eco2 passed) and ``ir``: 1.9916% on VSS (13.9 mV at count register file 0) and
+1.9293% on VDD (13.5 mV at ``u_agg0``) against 2.2%, static, on the abstract SRAM power (estimates).
+Power 145.7 mW (estimate). ``runs/signoff.csv`` now holds this run's figures for the top.
 
 Own checks on the second round
 ------------------------------

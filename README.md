@@ -66,17 +66,19 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 
 ## What is closed and what is open
 
-The partition is signed off: `signoff run signoff/mpe_agg.toml` on its hand-off variant eco2 (the ECO
-stage's second round, `flow/variants.mk`) ended SIGNOFF PASS, 27 checks passed, on the build of this
-pass. The top is not signed off. The hand-off variants are eco2 at both levels; the top's second round was stopped in its
-route and has no database; the top's last whole reads are of its first round (variant eco) and of the
-fourth pass's grid variant; `signoff/pending` lists each open item with the
-figure of the last run that judged it.
+Figures come from the build on this machine: the top's from its second ECO round with the flow of commit
+63990ac, read by the whole sign-off run of the sixth pass (`runs/sixth-pass.rst`), the partition's from
+the fifth pass (`runs/fifth-pass.rst`); RTL frozen at fe59803.
 
-The fourth and fifth passes did not build the levels again: the third pass's routed levels were still
-on the machine, and the grid and ECO stages ran on them by hand (`runs/fourth-pass.rst`,
-`runs/fifth-pass.rst`). `make signoff`, which rebuilds every level from a clean checkout and then runs
-the same checks, has not run end to end.
+The partition is signed off: `signoff run signoff/mpe_agg.toml` on its hand-off variant eco2 (the ECO
+stage's second round, `flow/variants.mk`) ended SIGNOFF PASS, 27 checks passed (fifth pass). The top is
+not signed off: `signoff run signoff/mpe_tile.toml` on its hand-off variant eco2 ended SIGNOFF OPEN, 26
+checks passed, with `slack`, `clocks` and `electrical` open; `signoff/pending` lists each open item with
+the figure of that run.
+
+The fourth to sixth passes did not build the levels again: the third pass's routed levels were still on
+the machine, and the grid and ECO stages ran on them by hand. `make signoff`, which rebuilds every level
+from a clean checkout and then runs the same checks, has not run end to end.
 
 Closed:
 
@@ -87,42 +89,39 @@ Closed:
   mode with setup +11.0 ps and hold +4.6 ps, electrical, clocks with clock slew at most 34.7 ps, DRC on
   42 of 208 sampled windows, LVS, routing, grid, IR drop, power 26.8 mW, `rtl`, `equiv`, gate-level
   simulation, bench, coverage and mutants); its layout check passes too.
-- The top routed to GDS on the denser supply grid (variant eco): the static IR drop passes (1.99% VSS,
-  1.93% VDD against 2.2%, with the bump plan of `doc/integration.rst`, Power), as do `lvs`, `macros`,
-  `rtl`, `equiv`, placement, grid, routing, parasitics, crossings, constraints, power, gate-level
-  simulation, bench, coverage, mutants and `drc` (205 of 1,024 sampled windows).
-- The ECO stage routes a level whole again, so a pin without access point no longer stops it, and both
-  levels' first rounds routed clean (partition 1 h 26 min on 6 threads, top about 2 h 20 min on 8).
-- Own checks on the routed levels (fourth pass, grid variants): layout checks of both levels, the
-  floorplan checks of both placed levels, the scan shift through all 25 chains of the routed tile, and
-  the four-state run; the partition's layout check also passes on variant eco. Each own check fails on
-  its bad input in `tests/cases/` or its `-bad` target.
+- The top on variant eco2, routed clean to GDS: `drc` (205 of 1,024 sampled windows), `lvs`, `macros`,
+  `routing`, `grid`, `parasitics`, static IR drop (1.99% VSS, 1.93% VDD against 2.2%, with the bump plan
+  of `doc/integration.rst`, Power; estimates), `levels`, `rtl`, `equiv`, placement, crossings,
+  constraints, power (145.7 mW, estimate), gate-level simulation, bench, coverage and mutants.
+- Own checks on the top's eco2: the layout check (hold buffers 8.11%), the scan shift through all 25
+  chains, and flat timing and clock checks, which now run on the ECO rounds (the stage takes out buffers
+  left without a sink); the floorplan checks of both placed levels and the four-state run. Each own
+  check fails on its bad input in `tests/cases/` or its `-bad` target.
 
 Open, largest first:
 
-- Top hold: the first ECO round's whole route moved the top's clock wires: hold -105.4 ps at FF on 352
-  endpoints (-95.3 ps at SS on 91), worst between adjacent read-back registers' scan pins, and setup
-  -20.7 ps on 18 endpoints, worst in lane 2's adder (fourth pass, grid: hold -48.2 ps on 188, setup +25.4 ps).
-  The second round repaired both on the first round's extraction (setup +10.3 ps, hold +10.0 ps); its
-  route was stopped by hand, since it could not end before the session's stop.
-- Top clock skew: port skew 130.6 ps at SS on variant eco (99.5 ps on grid) against 55.6 ps; flat skew
-  172.1 ps at SS on grid against 100 ps. Routed whole, the clock nets take new wires, and the read-back
-  registers' leaves came later (up to 578.6 ps). The clock balance stage (`flow/clock_balance.tcl`) is
-  written and ran on the third pass's top (leaves 396-576 ps to 391-497 ps, setup -18.2 ps before
-  repair), but its ECO was stopped to free the machine.
-- Top data slew: 80 pins over 320 ps at SS on variant eco, worst 757 ps on long wires in the register
-  block, and the inputs of twin drivers that the ECO stage added (116 pins, 825 ps on grid); the second
-  round's design repair read the first round's extraction.
-- Flat timing and clock checks on the top's first ECO round: every session stops on 15 drivers without
-  parasitics, of which the two traced are buffers that the stage's slew split left driving nothing (each
-  had one sink, which its twin took); the stage no longer splits a driver of one sink, but the round has
-  not run again. Their last figures are the grid
-  variants'.
+- Top setup and hold: setup -74.9 ps at SS on 114 endpoints (lane 3's adder), hold -65.9 ps at SS in
+  shift and -55.2 ps at FF in func (199 endpoints), worst `u_update/operand_cycle[0]` to
+  `product_cycle[0]`; flat timing agrees (-74.92 ps, -55.16 ps at FF). The ECO round's repairs had met
+  both with 10 ps to spare on the first round's extraction. Two causes are read in the sixth-pass record:
+  the stage's clock slew fixes run after its timing repairs and place a clock twin among its sinks (the
+  root net of the register block's tree went from 9.8 to 27.8 fF), and the whole route gives every clock
+  net new wires each round.
+- Top clock skew: port skew 110.4 ps at SS against 55.6 ps (91.0 ps on the balanced variant, whose setup
+  is worse); flat skew 233.3 ps at SS and 172.3 ps at FF against 100 ps; insertion up to 644.9 ps at SS
+  on 72 clock pins (limit 595 ps); register files 0 to 2 up to 81.2 ps late and two partition clock pins
+  33 ps early against their budgets.
+- Top data slew: 61 pins over 320 ps at SS, worst 703 ps on long wires between repair buffers in the
+  register block.
 - Mutant survivors: 2 in the partition and 5 at the top, each traced through the RTL as unobservable at
   the tile's ports (`runs/second-pass.rst`, Bench, and `runs/third-pass.rst`, Mutants); that is an
   analysis, not a proof, and none has a test that kills it.
-- `make signoff` from a clean checkout: not run; with two ECO rounds of about 1.5 to 2.5 hours at each
+- `make signoff` from a clean checkout: not run; with two ECO rounds of about 1.5 to 3 hours at each
   level after the flow, it takes longer than one working session.
+
+Next: in the ECO stage, the clock buffers' slew step ahead of the timing repairs, a clock twin beside its
+original, and the wires of each clock net whose pins do not change kept through the whole route; then a
+round on the top, and the clock balance stage extended to gated leaves.
 
 ## Layout of the repository
 
@@ -168,9 +167,9 @@ Other targets:
                         hand-off variant)
     make flow-tile-eco, make flow-tile-eco2   the same two rounds on the routed top, against the
                         partition's views and GDS of the hand-off variant (AGG_VARIANT)
-    make flow-tile-balance, make flow-tile-balanced   the top's clock leaves balanced on its routed
-                        parasitics (variant balance, not routed), then the ECO stage on it (variant
-                        balanced); not part of make signoff
+    make flow-tile-balance, make flow-tile-balanced   the top's clock leaves balanced on the routed
+                        parasitics of its first ECO round (variant balance, not routed), then the ECO
+                        stage on it (variant balanced); not part of make signoff
     make flow-agg-grid, make flow-tile-grid   the ECO stage's supply-grid rebuild alone (variant grid),
                         which routes nothing
     make flow-agg-views the partition's abstract and Liberty views, one session a corner
