@@ -126,3 +126,7 @@ Own checks on the second round
   also find insertion up to 644.9 ps at SS on 72 clock pins (limit 595 ps), the partition clock pins of
   ``u_agg0`` and ``u_agg1`` 32.7 and 33.1 ps early (tolerance 30 ps), and register files 0 to 2 up to
   81.2 ps late at SS.
+- ``make flat-timing`` and ``make clock-checks`` on variant balanced stopped in every session: the clock
+  buffer ``clkbuf_2_2_0_u_readback/_0547_`` there has no output net (its pin Y is unconnected) and so no
+  parasitics; the stage's removal keeps a cell without output net, as it must for the tree's dummy
+  loads. How the balanced round left it so was not traced.
