@@ -49,6 +49,8 @@ if {[info exists ::env(ECO_PDN_REBUILD)] && $::env(ECO_PDN_REBUILD)} {
   pdngen
   if {[info exists ::env(POST_PDN_TCL)]} { source $::env(POST_PDN_TCL) }
   set after [supply_shapes]
+  # The clock nets keep their wires through a whole route only under an unchanged grid (below).
+  set ::eco_grid_same [expr {$before eq $after}]
   # A level routed whole again keeps only its cells' rails and their vias: the grid above M2 may change.
   if {$whole} {
     set before [lsearch -all -inline -regexp $before {^\S+ (M1|M2|VM1) }]
@@ -66,6 +68,8 @@ if {[info exists ::env(ECO_PDN_REBUILD)] && $::env(ECO_PDN_REBUILD)} {
   # The grid check's bad cases (make flow-grid-bad) end here.
   if {[info exists ::env(ECO_STOP_AFTER_GRID)] && $::env(ECO_STOP_AFTER_GRID)} { exit }
 }
+
+if {![info exists ::eco_grid_same]} { set ::eco_grid_same 1 }
 
 # GRID ONLY
 # With ECO_GRID_ONLY the stage ends here: the supply grid is rebuilt and nothing else changes, so no
@@ -86,6 +90,11 @@ if {$grid_only} {
 # still over its limit at the top of its family gets a twin on the same inputs, which takes the half of
 # the sinks beyond the median of the longer side of their box, once. The nets of both are routed again
 # and the final extraction tells the result.
+# With ECO_CLOCK_FIRST, clock drivers are sized and split ahead of the timing repairs, so that these see
+# the clock as it will be routed, and a clock twin stands beside its original instead of among its sinks:
+# on the top's second round, sized after the repairs, a twin placed among its sinks took the register
+# tree's root net from 9.8 to 27.8 fF and left setup and hold 75 and 66 ps short.
+set ::eco_clock_first [expr {[info exists ::env(ECO_CLOCK_FIRST)] && $::env(ECO_CLOCK_FIRST)}]
 proc next_drive {master_name} {
   if {![regexp {^(BUF|ICG)x(\d+)(f?)_(.*)$} $master_name -> family drive fast suffix]} { return "" }
   set best ""
@@ -151,14 +160,21 @@ proc split_sinks {inst} {
     incr sum_x $x
     incr sum_y $y
   }
-  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  if {$::eco_clock_first && [$net getSigType] eq "CLOCK"} {
+    # The legalizer puts the twin in the nearest free site.
+    set box [$inst getBBox]
+    $twin setLocation [$box xMin] [$box yMin]
+  } else {
+    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  }
   $twin setPlacementStatus PLACED
   dict set ::eco_split [$inst getName] [$twin getName]
   dict set ::eco_split [$twin getName] [$inst getName]
   return 1
 }
 
-proc upsize_slow_drivers {} {
+# SCOPE is all, clock (drivers of clock nets) or data (the others).
+proc upsize_slow_drivers {{scope all}} {
   for {set round 1} {$round <= 4} {incr round} {
     set slow {}
     foreach cell [concat [get_cells -hierarchical -filter "ref_name =~ BUF*"] [get_cells -hierarchical -filter "ref_name =~ ICG*"]] {
@@ -169,6 +185,7 @@ proc upsize_slow_drivers {} {
       set inst [sta::sta_to_db_inst $cell]
       set db_net [[$inst findITerm [expr {[string match ICG* [get_property $cell ref_name]] ? "GCLK" : "Y"}]] getNet]
       set clock [expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}]
+      if {($scope eq "clock" && !$clock) || ($scope eq "data" && $clock)} continue
       set worst 0.0
       foreach sink [get_pins -of_objects $net -filter "direction == input"] {
         set slew [get_property $sink slew_max_rise]
@@ -261,6 +278,11 @@ if {[info exists ::env(ECO_SPEF)]} {
   foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
   report_worst_slack -max
   report_worst_slack -min
+  if {$::eco_clock_first} {
+    upsize_slow_drivers clock
+    report_worst_slack -max
+    report_worst_slack -min
+  }
   # Slew and capacitance on the routed parasitics first, with the margin that the flow's own repair
   # left out at the top (long wires between repair buffers at up to 706 ps on the third pass's top).
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
@@ -273,7 +295,7 @@ if {[info exists ::env(ECO_SPEF)]} {
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
   report_worst_slack -max
   report_worst_slack -min
-  upsize_slow_drivers
+  upsize_slow_drivers [expr {$::eco_clock_first ? "data" : "all"}]
 }
 
 # SCAN CONTROL
@@ -348,14 +370,31 @@ if {$whole} {
   # with the flow's settings. An incremental route on the routed top took 40 minutes a pass and left
   # 17,720 markers after its first, against 29 minutes and 803 markers for the same top routed whole, and
   # each pin left without an access point (DRT-1231) lost the call's routes.
+  # With ECO_KEEP_CLOCK_WIRES and the grid unchanged, a clock net keeps its wires unless its pins, its
+  # cells or their row neighbours changed: each whole route of the top rewired every clock net, and the
+  # port skew at SS went from 99.5 ps before the first round to 130.6 ps after it (110.4 ps after the
+  # second).
+  set keep_clock [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)}]
+  if {$keep_clock && !$::eco_grid_same} {
+    puts "ECO: the grid changed, so the clock nets are routed again too"
+    set keep_clock 0
+  }
+  set routed_again [dict create]
+  foreach net $touched { dict set routed_again [$net getName] 1 }
   set cleared 0
+  set kept_clock {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    if {$keep_clock && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" &&
+        ![dict exists $routed_again [$net getName]]} {
+      lappend kept_clock $net
+      continue
+    }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
     $net clearGuides
   }
   set ::kept_guides [dict create]
-  puts "ECO: $cleared nets lose their wires, the level is routed whole"
+  puts "ECO: $cleared nets lose their wires, the level is routed whole; [llength $kept_clock] clock nets keep theirs"
   if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} { source $::env(FASTROUTE_TCL) }
   if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -364,6 +403,16 @@ if {$whole} {
     "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
   pin_access
   global_route {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  # A net that keeps its wires loses the guides that the global route gave it, so that the detailed router
+  # leaves it as it is; the guides are kept aside for a retry that removes its wires.
+  foreach net $kept_clock {
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    dict set ::kept_guides [$net getName] $guides
+    $net clearGuides
+  }
 } else {
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -20,15 +20,24 @@ else
 step agg_flow make flow-agg-finish FLOW_CORES=$cores
 step agg_views make flow-agg-views FLOW_CORES=$cores
 # The ECO stage's two rounds on the routed partition (variants eco and eco2), each with repairs on the
-# extracted parasitics and a whole route, and the views of the second.
-step agg_eco make flow-agg-eco FLOW_CORES=$cores
-step agg_eco2 make flow-agg-eco2 FLOW_CORES=$cores
-step agg_eco2_views make flow-agg-views AGG_VIEWS_VARIANT=eco2 FLOW_CORES=$cores
+# extracted parasitics and a whole route, and the views of the second. They run beside the top's flow,
+# which reads the partition's views of variant base, on cores of their own (AGG_ECO_CORES, 6 by default,
+# beside the top's 8): the fifth pass's rounds took 1 h 26 min and 1 h 49 min on 6 threads.
+agg_cores=${AGG_ECO_CORES:-6}
+(
+  step agg_eco make flow-agg-eco FLOW_CORES=$agg_cores
+  step agg_eco2 make flow-agg-eco2 FLOW_CORES=$agg_cores
+  step agg_eco2_views make flow-agg-views AGG_VIEWS_VARIANT=eco2 FLOW_CORES=$agg_cores
+) > "$out/agg_eco_chain.txt" &
+agg_chain=$!
 
 # TOP TO GDS
-# The top's flow reads the partition's views of variant base, its two ECO rounds the partition's eco2
-# views and GDS.
+# The top's two ECO rounds read the partition's eco2 views and GDS.
 step tile_flow make flow-tile-finish FLOW_CORES=$cores
+wait $agg_chain
+cat "$out/agg_eco_chain.txt"
+passed=$((passed + $(grep -c '^PASS' "$out/agg_eco_chain.txt")))
+failed=$((failed + $(grep -c '^FAIL' "$out/agg_eco_chain.txt")))
 step tile_eco make flow-tile-eco AGG_VARIANT=eco2 FLOW_CORES=$cores
 step tile_eco2 make flow-tile-eco2 AGG_VARIANT=eco2 FLOW_CORES=$cores
 fi
