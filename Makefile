@@ -13,6 +13,7 @@ help:
 	@echo "make flow-agg-place, make flow-tile-place   each level through placement"
 	@echo "make signoff   every level to GDS from a clean checkout, the sign-off command and the own checks"
 	@echo "make handoff   the hand-off views of both levels in build/handoff"
+	@echo "make formal-mutants   proofs that four surviving mutants change no output"
 
 include model/model.mk
 include tb/bench.mk
@@ -20,6 +21,7 @@ include tb/scan.mk
 include flow/flow.mk
 include flow/signoff_own.mk
 include flow/layout_checks.mk
+include tests/formal/formal.mk
 
 ci:
 	bash scripts/ci_steps.sh

@@ -13,6 +13,8 @@ step documents bash -c 'for file in doc/*.rst; do python3 -m docutils --halt=war
 # FUNCTION
 step tile_function signoff run signoff/mpe_tile.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/tile_function"
 step agg_function signoff run signoff/mpe_agg.toml --only lock,design,bench,mutants,coverage -j 4 --out "$out/agg_function"
+step formal_mutants make formal-mutants
+step formal_mutants_bad make formal-mutants-bad
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 placed=$PWD/build/flow/results/asap7/mpe_agg/base/3_3_place_gp.odb
