@@ -95,6 +95,12 @@ if {$grid_only} {
 # on the top's second round, sized after the repairs, a twin placed among its sinks took the register
 # tree's root net from 9.8 to 27.8 fF and left setup and hold 75 and 66 ps short.
 set ::eco_clock_first [expr {[info exists ::env(ECO_CLOCK_FIRST)] && $::env(ECO_CLOCK_FIRST)}]
+# With ECO_CLOCK_SLEW_PINS = register, a clock driver is judged by the clock pins of registers and macros
+# alone, which sign-off's clock slew reads; the clock gates' and tree buffers' inputs are left to the
+# data slew limit. On the rebuilt top, whose register clock pins sign-off read at 38.8 ps at TT, every
+# pin of the clock nets against 60 ps at SS sized or split 40 clock drivers and took setup from +23.2
+# to -22.2 ps before the repairs.
+set ::eco_register_clock_pins [expr {[info exists ::env(ECO_CLOCK_SLEW_PINS)] && $::env(ECO_CLOCK_SLEW_PINS) eq "register"}]
 proc next_drive {master_name} {
   if {![regexp {^(BUF|ICG)x(\d+)(f?)_(.*)$} $master_name -> family drive fast suffix]} { return "" }
   set best ""
@@ -188,6 +194,7 @@ proc upsize_slow_drivers {{scope all}} {
       if {($scope eq "clock" && !$clock) || ($scope eq "data" && $clock)} continue
       set worst 0.0
       foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+        if {$clock && $::eco_register_clock_pins && ![get_property $sink is_register_clock]} continue
         set slew [get_property $sink slew_max_rise]
         if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
       }
@@ -280,6 +287,10 @@ if {[info exists ::env(ECO_SPEF)]} {
   report_worst_slack -min
   if {$::eco_clock_first} {
     upsize_slow_drivers clock
+    # Edits made through odb leave the estimator's nets stale, which the resizer refuses (EST-0104):
+    # estimate again and read the extraction over it.
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
     report_worst_slack -max
     report_worst_slack -min
   }

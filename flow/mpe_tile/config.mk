@@ -106,6 +106,7 @@ export ECO_ROUTE_WHOLE = 1
 # ps, hold -65.9 ps and port skew 110.4 ps at sign-off. The partition, signed off without them, has
 # neither.
 export ECO_CLOCK_FIRST = 1
+export ECO_CLOCK_SLEW_PINS = register
 export ECO_KEEP_CLOCK_WIRES = 1
 # CLOCK BALANCE STAGE
 # Each top leaf is brought within 45 ps of the top flops' median arrival, in three rounds, with the
