@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/formal/mutant_proof.sh PATCH | contract [PATCH] | independence [PATCH]
+# Usage: tests/formal/mutant_proof.sh PATCH | contract [PATCH] | independence [PATCH] | count_contract
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,10 +13,76 @@ WORK=$ROOT/$BUILD/formal/mutants/$NAME
 rm -rf "$WORK"
 mkdir -p "$WORK"
 
+# PROOF
+# k-induction where the invariants are written out, PDR for the contract, which finds its own.
+# PRELOAD reads what read_slang cannot, CUT frees the outputs of blackbox macros.
+PRELOAD=""
+CUT=""
+MULTICLOCK=off
+REMOVE=none
+ENGINE="smtbmc yices"
+DEPTH=4
+VERDICT=0
+
+prove() {
+  local top=$1
+  local sources=$2
+  local start
+  local status
+  local seconds
+
+  cat > "$WORK/$top.sby" <<SBY
+[options]
+mode prove
+depth $DEPTH
+multiclock $MULTICLOCK
+
+[engines]
+$ENGINE
+
+[script]
+$PRELOAD
+read_slang --top $top $sources
+chformal -remove $REMOVE
+prep -top $top
+$CUT
+SBY
+
+  start=$(date +%s)
+  timeout "$LIMIT" sby -f -d "$WORK/$top" "$WORK/$top.sby" > "$WORK/$top.log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+
+  if [ $status -eq 0 ] && grep -q 'DONE (PASS' "$WORK/$top.log"; then
+    echo "$NAME ($top): proved in $seconds s"
+    return 0
+  fi
+  # PDR's trace may fail to convert, but the engine's own verdict stands.
+  if grep -q -e 'DONE (FAIL' -e 'abc pdr) returned FAIL' "$WORK/$top.log"; then
+    echo "$NAME ($top): counterexample after $seconds s, in $WORK/$top/engine_0"
+    grep -m3 -e 'Assert failed' -e 'was asserted in frame' "$WORK/$top.log"
+    VERDICT=1
+    return 1
+  fi
+  echo "$NAME ($top): undecided after $seconds s (status $status), log in $WORK/$top.log"
+  if [ $VERDICT -eq 0 ]; then
+    VERDICT=2
+  fi
+  return 2
+}
+
+apply_patch() {
+  if ! patch -s -d "$1" -p1 < "$ROOT/$2"; then
+    echo "$NAME: patch does not apply"
+    exit 2
+  fi
+}
+
 # SOURCES
 AGG_FILES="mpe_pkg.sv mpe_bf16_mul.sv mpe_bf16_round.sv mpe_fp32_add.sv mpe_bank_ram.sv mpe_agg.sv
   mpe_agg_arbiter.sv mpe_agg_buffer.sv mpe_agg_control.sv mpe_agg_fifo.sv mpe_agg_lane.sv
   mpe_agg_readback.sv mpe_agg_tags.sv macros/fakeram_256x128.sv"
+REGFILE=$ROOT/rtl/macros/fakeregfile_128x64.sv
 
 if [ "$CASE" = contract ] || [ "$CASE" = independence ]; then
   TOP=$([ "$CASE" = contract ] && echo agg_contract || echo agg_data_independence)
@@ -24,89 +90,89 @@ if [ "$CASE" = contract ] || [ "$CASE" = independence ]; then
   for file in $AGG_FILES; do
     cp "$ROOT/rtl/$file" "$WORK/design/rtl/$file"
   done
-  if [ -n "$CHANGE" ] && ! patch -s -d "$WORK/design" -p1 < "$ROOT/$CHANGE"; then
-    echo "$NAME: patch does not apply"
-    exit 2
+  if [ -n "$CHANGE" ]; then
+    apply_patch "$WORK/design" "$CHANGE"
   fi
   SOURCES=""
   for file in $AGG_FILES; do
     SOURCES="$SOURCES $WORK/design/rtl/$file"
   done
-  SOURCES="$SOURCES $ROOT/tests/formal/$TOP.sv"
   ENGINE=$([ "$CASE" = contract ] && echo "abc pdr" || echo "smtbmc yices")
   # An edge reaches edge_done nine cycles after reset, so the base case must look that far.
   DEPTH=12
-else
-  # The mutated copy takes new module names, so that it can stand beside the original.
-  case $(grep -m1 '^+++ ' "$ROOT/$CASE") in
-    *mpe_ready_queue.sv*)
-      TOP=ready_queue_miter
-      COPIED="mpe_ready_queue.sv"
-      SHARED="mpe_pkg.sv"
-      # The queue's own checks on its inputs are dropped, so that the proof covers any input.
-      REMOVE="a:src=*mpe_ready_queue.sv*"
-      ENGINE="abc pdr"
+  prove $TOP "$SOURCES $ROOT/tests/formal/$TOP.sv"
+  exit $VERDICT
+fi
+
+if [ "$CASE" = count_contract ]; then
+  # The ingress checks its link, whose credits are free here, and the macro data plays no part.
+  PRELOAD="read_verilog -sv -lib $REGFILE"
+  CUT="cutpoint -blackbox"
+  REMOVE="a:src=*mpe_ingress.sv*"
+  prove count_contract "$ROOT/rtl/mpe_pkg.sv $ROOT/rtl/mpe_ingress.sv $ROOT/rtl/mpe_count.sv \
+    $ROOT/rtl/mpe_count_ram.sv $ROOT/tests/formal/count_contract.sv"
+  exit $VERDICT
+fi
+
+# The mutated copy takes new module names, so that it can stand beside the original.
+case $(grep -m1 '^+++ ' "$ROOT/$CASE") in
+  *mpe_count*)
+    TOPS="count_ram_miter count_miter"
+    COPIED="mpe_count.sv mpe_count_ram.sv"
+    SHARED="mpe_pkg.sv"
+    ;;
+  *mpe_ready_queue.sv*)
+    TOPS=ready_queue_miter
+    COPIED="mpe_ready_queue.sv"
+    SHARED="mpe_pkg.sv"
+    # The queue's own checks on its inputs are dropped, so that the proof covers any input.
+    REMOVE="a:src=*mpe_ready_queue.sv*"
+    ENGINE="abc pdr"
+    ;;
+  *)
+    TOPS=lane_miter
+    COPIED="mpe_bf16_mul.sv mpe_fp32_add.sv mpe_agg_lane.sv"
+    SHARED=""
+    ;;
+esac
+
+mkdir -p "$WORK/mutant/rtl"
+for file in $COPIED; do
+  cp "$ROOT/rtl/$file" "$WORK/mutant/rtl/"
+done
+apply_patch "$WORK/mutant" "$CASE"
+for file in $COPIED; do
+  sed -i -E "s/\\b(mpe_bf16_mul|mpe_fp32_add|mpe_agg_lane|mpe_ready_queue|mpe_count|mpe_count_ram)\\b/\\1_mutant/g" "$WORK/mutant/rtl/$file"
+done
+SOURCES=""
+for file in $SHARED; do
+  SOURCES="$SOURCES $ROOT/rtl/$file"
+done
+for file in $COPIED; do
+  SOURCES="$SOURCES $ROOT/rtl/$file $WORK/mutant/rtl/$file"
+done
+
+for top in $TOPS; do
+  case $top in
+    count_ram_miter)
+      # One solver step per clock edge, so that a write on the falling edge is seen as such.
+      MULTICLOCK=on
+      PRELOAD="read_verilog -formal $ROOT/tests/formal/solver_cells.v"
+      CUT=""
+      DEPTH=6
+      prove $top "$REGFILE $SOURCES $ROOT/tests/formal/$top.sv"
+      ;;
+    count_miter)
+      # The macros are cut, and their read data is constrained as count_ram_miter proves it.
+      MULTICLOCK=off
+      PRELOAD="read_verilog -sv -lib $REGFILE"
+      CUT="cutpoint -blackbox"
+      DEPTH=4
+      prove $top "$SOURCES $ROOT/tests/formal/$top.sv"
       ;;
     *)
-      TOP=lane_miter
-      COPIED="mpe_bf16_mul.sv mpe_fp32_add.sv mpe_agg_lane.sv"
-      SHARED=""
+      prove $top "$SOURCES $ROOT/tests/formal/$top.sv"
       ;;
   esac
-  mkdir -p "$WORK/mutant/rtl"
-  for file in $COPIED; do
-    cp "$ROOT/rtl/$file" "$WORK/mutant/rtl/"
-  done
-  if ! patch -s -d "$WORK/mutant" -p1 < "$ROOT/$CASE"; then
-    echo "$NAME: patch does not apply"
-    exit 2
-  fi
-  for file in $COPIED; do
-    sed -i -E "s/\\b(mpe_bf16_mul|mpe_fp32_add|mpe_agg_lane|mpe_ready_queue)\\b/\\1_mutant/g" "$WORK/mutant/rtl/$file"
-  done
-  SOURCES=""
-  for file in $SHARED; do
-    SOURCES="$SOURCES $ROOT/rtl/$file"
-  done
-  for file in $COPIED; do
-    SOURCES="$SOURCES $ROOT/rtl/$file $WORK/mutant/rtl/$file"
-  done
-  SOURCES="$SOURCES $ROOT/tests/formal/$TOP.sv"
-  ENGINE=${ENGINE:-smtbmc yices}
-  DEPTH=4
-fi
-
-# PROOF
-REMOVE=${REMOVE:-none}
-# k-induction where the invariants are written out, PDR for the contract, which finds its own.
-cat > "$WORK/proof.sby" <<SBY
-[options]
-mode prove
-depth $DEPTH
-
-[engines]
-$ENGINE
-
-[script]
-read_slang --top $TOP $SOURCES
-chformal -remove $REMOVE
-prep -top $TOP
-SBY
-
-start=$(date +%s)
-timeout "$LIMIT" sby -f -d "$WORK/sby" "$WORK/proof.sby" > "$WORK/sby.log" 2>&1
-status=$?
-seconds=$(( $(date +%s) - start ))
-
-if [ $status -eq 0 ] && grep -q 'DONE (PASS' "$WORK/sby.log"; then
-  echo "$NAME: proved in $seconds s"
-  exit 0
-fi
-# PDR's trace may fail to convert, but the engine's own verdict stands.
-if grep -q -e 'DONE (FAIL' -e 'abc pdr) returned FAIL' "$WORK/sby.log"; then
-  echo "$NAME: counterexample after $seconds s, in $WORK/sby/engine_0"
-  grep -m3 -e 'Assert failed' -e 'was asserted in frame' "$WORK/sby.log"
-  exit 1
-fi
-echo "$NAME: undecided after $seconds s (status $status), log in $WORK/sby.log"
-exit 2
+done
+exit $VERDICT
