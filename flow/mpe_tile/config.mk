@@ -100,14 +100,14 @@ export ECO_PDN_REBUILD = 1
 # The incremental route of the fourth pass stopped on pins without access point at both levels and left
 # thousands of markers after each pass; the stage routes the whole level again from a new global route.
 export ECO_ROUTE_WHOLE = 1
-# Clock drivers are sized and split ahead of the timing repairs, each clock twin beside its original, and
-# a clock net whose pins and cells stay keeps its wires through the whole route where the grid is
-# unchanged: the second round's slew step after the repairs and its rewired clock nets left setup -74.9
-# ps, hold -65.9 ps and port skew 110.4 ps at sign-off. The partition, signed off without them, has
-# neither.
+# Clock drivers are sized and split ahead of the timing repairs, each clock twin beside its original,
+# judged at register and macro clock pins alone: the second round's slew step after the repairs left
+# setup -74.9 ps and hold -65.9 ps at sign-off. The partition, signed off without them, has neither.
 export ECO_CLOCK_FIRST = 1
 export ECO_CLOCK_SLEW_PINS = register
-export ECO_KEEP_CLOCK_WIRES = 1
+# Clock nets are routed again with the rest. With their wires kept and no guides, the top's route
+# stalled at 361 markers for four passes.
+export ECO_KEEP_CLOCK_WIRES = 0
 # CLOCK BALANCE STAGE
 # Each top leaf is brought within 45 ps of the top flops' median arrival, in three rounds, with the
 # partition clock pins' delay cell: the partitions' own flops spread over 71 ps at SS, so flat skew under
