@@ -348,6 +348,66 @@ level's utilization (cells and macros over the core).
      - none (router)
      - 6,126 um2 of standard cells; 510 new cells
      - `sixth-pass.rst`
+   * - seventh pass, mpe_agg, variant base
+     - mpe_agg
+     - commit fe59803
+     - flow from a clean checkout to GDS (commit 3056d49), 40 min on 10 threads
+     - +31.0 (flow)
+     - 0
+     - +5.4 (flow)
+     - none
+     - none (router)
+     - 4,712 um2 of standard cells
+     - `seventh-pass.rst`
+   * - seventh pass, mpe_agg, variant eco
+     - mpe_agg
+     - commit fe59803
+     - ECO stage (first round) in make signoff, routed whole, GDS
+     - -0.6 (flow)
+     - -0.00
+     - -16.5 (flow)
+     - none
+     - none (router)
+     - 4,727 um2
+     - `seventh-pass.rst`
+   * - seventh pass, mpe_agg, variant eco2
+     - mpe_agg
+     - commit fe59803
+     - ECO stage (second round) in make signoff, routed whole, GDS, views; make signoff's whole sign-off
+       run: SIGNOFF PASS (28 checks)
+     - +11.0
+     - 0
+     - +4.6
+     - none
+     - none (router)
+     - 4,737 um2
+     - `seventh-pass.rst`
+   * - seventh pass, mpe_tile, variant base
+     - mpe_tile
+     - commit fe59803
+     - flow from a clean checkout to GDS in make signoff (commit 3056d49), 94 min on 8 threads;
+       sign-off's parasitics, slack, electrical and clocks only
+     - +23.2
+     - 0
+     - -23.1 (FF, func, 93 endpoints)
+     - none
+     - none (router)
+     - 5,873 um2 of standard cells
+     - `seventh-pass.rst`
+   * - seventh pass, mpe_tile, variant eco
+     - mpe_tile
+     - commit fe59803
+     - ECO stage (first round) with the clock step first: stopped on EST-0104 (commit 3056d49); stopped
+       by hand after clock sizing took setup to -22.2 ps (commit 3056d49 with the re-estimate); routed
+       with clock wires kept and stopped by hand at 361 markers (commit 357eab7); fourth launch
+       (commit ea2261d) routing at the end of the pass
+     - +23.2 (flow, before routing)
+     - not reported
+     - +10.0 (flow, before routing)
+     - none
+     - 361 (router, stopped)
+     - 540 new cells
+     - `seventh-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

@@ -23,8 +23,9 @@ register port olive; the picture is drawn by `make picture` (`scripts/layout_box
 
 The RTL is frozen at commit fe59803 (`doc/plan.rst`, RTL freeze). Bench, mutant and coverage figures come
 from commit 600f447, whose RTL differs from the frozen one only in a comment, and were measured again by
-every sign-off run below. The layout figures come from two passes on the same routed levels (the third
-pass's, built from synthesis with the flow of commit 2ba732e, `runs/third-pass.rst`):
+every sign-off run below. The layout figures come from two builds. The first is the third pass's routed
+levels, built from synthesis with the flow of commit 2ba732e (`runs/third-pass.rst`), on which the
+fourth to sixth passes ran by hand:
 
 - the fourth pass (`runs/fourth-pass.rst`): both levels with their supply grids rebuilt (variant grid),
   read whole by `signoff run` and by the own checks;
@@ -37,6 +38,12 @@ pass's, built from synthesis with the flow of commit 2ba732e, `runs/third-pass.r
   checks; and the clock balance stage with an ECO round on it (variant balanced), read by sign-off's
   parasitics, slack, electrical and clocks alone.
 
+That build is gone. The seventh pass (`runs/seventh-pass.rst`) built both levels again from a clean
+checkout with `make signoff` (flow of commits 3056d49 to ea2261d): the partition through its two ECO
+rounds, signed off again with the same figures, and the top's flow result (variant base), read by
+sign-off's parasitics, slack, electrical and clocks and by flat timing and the clock checks. The top's
+ECO stage, changed in this pass, has not yet finished a round on this build.
+
 The SRAM views are abstract and typical-only, so every figure that rests on them is an estimate.
 
 | target (from the specification) | limit | measured | where it comes from |
@@ -45,11 +52,11 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 | node updates | one per 64 cycles | 64.00 | bench run `updates` |
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
-| setup and hold, routed partition, every corner and mode, 5% OCV | no negative slack | eco2: setup +11.0 ps (SS), hold +4.6 ps (FF), both modes; SIGNOFF PASS | sign-off `slack`, partition |
-| setup and hold, routed top, every corner and mode | no negative slack | eco2: setup -74.9 ps (114 endpoints), hold -65.9 ps (SS, shift), -55.2 ps (FF, func, 199 endpoints); eco: setup -20.7 ps, hold -105.4 ps (FF, 352); grid: setup +25.4 ps, hold -48.2 ps (FF, 188) | sign-off `slack`, top |
-| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | eco2: setup -74.92 ps; hold -65.89 ps (SS, shift), -55.16 ps (FF, func, 199 endpoints); grid: setup +25.37 ps, hold -44.09 ps (FF) | `make flat-timing` |
-| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | eco2: 644.9 ps (SS, 72 pins over); 233.3 ps (SS), 172.3 ps (FF); two partition pins 33 ps early, register files 0 to 2 up to 81.2 ps late; grid: 578.3 ps, 172.1 ps (SS) | `make clock-checks` |
-| port skew at port registers | 55.6 ps | eco2: 110.4 ps (SS); balanced: 91.0 ps; eco: 130.6 ps; grid: 99.5 ps | sign-off `clocks`, top |
+| setup and hold, routed partition, every corner and mode, 5% OCV | no negative slack | eco2: setup +11.0 ps (SS), hold +4.6 ps (FF), both modes; SIGNOFF PASS (fifth and seventh passes) | sign-off `slack`, partition |
+| setup and hold, routed top, every corner and mode | no negative slack | base (seventh pass): setup +23.2 ps, hold -23.1 ps (FF, func, 93 endpoints); eco2 (sixth pass): setup -74.9 ps (114 endpoints), hold -65.9 ps (SS, shift), -55.2 ps (FF, func, 199 endpoints); eco: setup -20.7 ps, hold -105.4 ps (FF, 352); grid: setup +25.4 ps, hold -48.2 ps (FF, 188) | sign-off `slack`, top |
+| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | base (seventh pass): setup +23.24 ps, hold -15.67 ps (FF, func, 179 endpoints), -17.49 ps (FF, shift); eco2 (sixth pass): setup -74.92 ps; hold -65.89 ps (SS, shift), -55.16 ps (FF, func, 199 endpoints); grid: setup +25.37 ps, hold -44.09 ps (FF) | `make flat-timing` |
+| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | base (seventh pass): 565.2 ps; 203.3 ps (SS), 150.2 ps (FF); partition banks 41 to 55 ps late, register file 3 45.8 ps early; eco2 (sixth pass): 644.9 ps (SS, 72 pins over); 233.3 ps (SS), 172.3 ps (FF); two partition pins 33 ps early, register files 0 to 2 up to 81.2 ps late; grid: 578.3 ps, 172.1 ps (SS) | `make clock-checks` |
+| port skew at port registers | 55.6 ps | base (seventh pass): 104.9 ps (SS); eco2 (sixth pass): 110.4 ps (SS); balanced: 91.0 ps; eco: 130.6 ps; grid: 99.5 ps | sign-off `clocks`, top |
 | partition utilization | 52% | 53.7% (eco2) | `make check-layout-agg` |
 | tile outline | square | 316.832 x 316.832 um | `doc/plan.rst`, Floorplan; `make check-layout-tile` |
 | static IR drop | 0.8% partition, 2.2% top | partition passes; top eco: 1.99% (VSS), 1.93% (VDD), passes; grid with the same bump plan: 2.63% and 2.62%; estimates | sign-off `ir` |
@@ -58,70 +65,71 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 | SLVT share | at most 25% | 0% at both levels | `make check-layout-agg`, `make check-layout-tile` |
 | reserved M6 tracks | one in three free | partition: no wire on them | `make check-layout-agg` |
 | DRC, LVS, routing | clean | both levels clean on their grid and eco variants (DRC on sampled windows: 42 of 208 and 205 of 1,024) | sign-off `drc`, `lvs`, `routing` |
-| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top eco2 703 ps on 61 pins at SS (eco 757 ps on 80, grid 825 ps on 116) | sign-off `electrical`, `clocks` |
+| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top base (seventh pass) 670 ps on 118 pins at SS, clock slew 38.8 ps; top eco2 (sixth pass) 703 ps on 61 pins at SS (eco 757 ps on 80, grid 825 ps on 116) | sign-off `electrical`, `clocks` |
 | scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile (variant eco2) | `make scan-shift` |
-| mutants | 26 of 30 and 14 of 20 | both levels pass | sign-off `mutants` |
+| mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit, the partition's two undecided | sign-off `mutants`; `make formal-mutants` |
 | coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
 | four-state run after reset | no unknown control output | pass | `make xcheck` |
 
 ## What is closed and what is open
 
-Figures come from the build on this machine: the top's from its second ECO round with the flow of commit
-63990ac, read by the whole sign-off run of the sixth pass (`runs/sixth-pass.rst`), the partition's from
-the fifth pass (`runs/fifth-pass.rst`); RTL frozen at fe59803.
+Figures come from two builds (see Targets and results): the partition's and the top's flow result
+from the seventh pass (`runs/seventh-pass.rst`, rebuilt from a clean checkout, flow of commits 3056d49
+to ea2261d), and the top's last ECO round from the sixth pass (`runs/sixth-pass.rst`, flow of commit
+63990ac), whose build is gone. RTL frozen at fe59803.
 
 The partition is signed off: `signoff run signoff/mpe_agg.toml` on its hand-off variant eco2 (the ECO
-stage's second round, `flow/variants.mk`) ended SIGNOFF PASS, 27 checks passed (fifth pass). The top is
-not signed off: `signoff run signoff/mpe_tile.toml` on its hand-off variant eco2 ended SIGNOFF OPEN, 26
-checks passed, with `slack`, `clocks` and `electrical` open; `signoff/pending` lists each open item with
-the figure of that run.
+stage's second round, `flow/variants.mk`) ended SIGNOFF PASS, 28 checks passed, when `make signoff` ran
+it on the rebuilt partition (seventh pass), with the fifth pass's figures. The top is not signed off:
+on the sixth pass's eco2 `signoff run signoff/mpe_tile.toml` ended SIGNOFF OPEN, 26 checks passed, with
+`slack`, `clocks` and `electrical` open; on the rebuilt top's flow result the same three are open.
+`signoff/pending` lists each open item with the seventh pass's figure.
 
-The fourth to sixth passes did not build the levels again: the third pass's routed levels were still on
-the machine, and the grid and ECO stages ran on them by hand. `make signoff`, which rebuilds every level
-from a clean checkout and then runs the same checks, has not run end to end.
+`make signoff` has run end to end once, from a clean checkout (seventh pass): 11 steps passed and 8
+failed. The partition's steps and sign-off passed; the top's first ECO round stopped on an estimator
+error (EST-0104) in the stage's new clock step, and every top step after it failed for want of its
+result. The stage is fixed (commit 357eab7), and a round on the rebuilt top was still routing at the end
+of the pass.
 
 Closed:
 
 - The RTL of both levels, the bit-exact reference model and the bench (twelve runs), passing on RTL and on
   the final netlists of both levels (`gatesim`); both throughput goals; mutant and coverage bars; both
   Murphi models.
-- The partition, signed off on variant eco2: SIGNOFF PASS, 27 checks passed (slack at every corner and
-  mode with setup +11.0 ps and hold +4.6 ps, electrical, clocks with clock slew at most 34.7 ps, DRC on
-  42 of 208 sampled windows, LVS, routing, grid, IR drop, power 26.8 mW, `rtl`, `equiv`, gate-level
-  simulation, bench, coverage and mutants); its layout check passes too.
-- The top on variant eco2, routed clean to GDS: `drc` (205 of 1,024 sampled windows), `lvs`, `macros`,
-  `routing`, `grid`, `parasitics`, static IR drop (1.99% VSS, 1.93% VDD against 2.2%, with the bump plan
-  of `doc/integration.rst`, Power; estimates), `levels`, `rtl`, `equiv`, placement, crossings,
-  constraints, power (145.7 mW, estimate), gate-level simulation, bench, coverage and mutants.
-- Own checks on the top's eco2: the layout check (hold buffers 8.11%), the scan shift through all 25
-  chains, and flat timing and clock checks, which now run on the ECO rounds (the stage takes out buffers
-  left without a sink); the floorplan checks of both placed levels and the four-state run. Each own
-  check fails on its bad input in `tests/cases/` or its `-bad` target.
+- The partition, signed off on variant eco2, rebuilt from a clean checkout: SIGNOFF PASS, 28 checks
+  passed (slack at every corner and mode with setup +11.0 ps and hold +4.6 ps, electrical, clocks, DRC on
+  sampled windows, LVS, routing, grid, IR drop, power 26.8 mW, `rtl`, `equiv`, gate-level simulation,
+  bench, coverage and mutants); its layout check passes too.
+- The top's five surviving mutants, each proved to change no output of the unit it sits in (`make
+  formal-mutants`, in CI), with the steps that are argued rather than proved listed in the seventh-pass
+  record.
+- The top on the sixth pass's eco2, routed clean to GDS: `drc` (205 of 1,024 sampled windows), `lvs`,
+  `macros`, `routing`, `grid`, `parasitics`, static IR drop (1.99% VSS, 1.93% VDD against 2.2%, with the
+  bump plan of `doc/integration.rst`, Power; estimates), `levels`, `rtl`, `equiv`, placement, crossings,
+  constraints, power (145.7 mW, estimate), gate-level simulation, bench, coverage and mutants; its layout
+  check and the scan shift through all 25 chains.
+- The rebuilt top's flow result: routed clean, setup +23.2 ps at SS (sign-off and flat timing), clock
+  slew 38.8 ps at TT, insertion 565.2 ps. The floorplan checks of both placed levels and the four-state
+  run pass. Each own check fails on its bad input in `tests/cases/` or its `-bad` target.
 
 Open, largest first:
 
-- Top setup and hold: setup -74.9 ps at SS on 114 endpoints (lane 3's adder), hold -65.9 ps at SS in
-  shift and -55.2 ps at FF in func (199 endpoints), worst `u_update/operand_cycle[0]` to
-  `product_cycle[0]`; flat timing agrees (-74.92 ps, -55.16 ps at FF). The ECO round's repairs had met
-  both with 10 ps to spare on the first round's extraction. Two causes are read in the sixth-pass record:
-  the stage's clock slew fixes run after its timing repairs and place a clock twin among its sinks (the
-  root net of the register block's tree went from 9.8 to 27.8 fF), and the whole route gives every clock
-  net new wires each round.
-- Top clock skew: port skew 110.4 ps at SS against 55.6 ps (91.0 ps on the balanced variant, whose setup
-  is worse); flat skew 233.3 ps at SS and 172.3 ps at FF against 100 ps; insertion up to 644.9 ps at SS
-  on 72 clock pins (limit 595 ps); register files 0 to 2 up to 81.2 ps late and two partition clock pins
-  33 ps early against their budgets.
-- Top data slew: 61 pins over 320 ps at SS, worst 703 ps on long wires between repair buffers in the
-  register block.
-- Mutant survivors: 2 in the partition and 5 at the top, each traced through the RTL as unobservable at
-  the tile's ports (`runs/second-pass.rst`, Bench, and `runs/third-pass.rst`, Mutants); that is an
-  analysis, not a proof, and none has a test that kills it.
-- `make signoff` from a clean checkout: not run; with two ECO rounds of about 1.5 to 3 hours at each
-  level after the flow, it takes longer than one working session.
+- Top clock skew: port skew 104.9 ps at SS against 55.6 ps on the rebuilt top (110.4 ps on the sixth
+  pass's eco2); flat skew 203.3 ps at SS and 150.2 ps at FF against 100 ps; the 16 partition banks 41 to
+  55 ps after the target at SS. The tree stage budgets the partition pins against the top flops' mean
+  arrival from placement estimates (476.4 ps), 43.7 ps above the routed mean (432.7 ps).
+- Top hold: -23.1 ps at FF in func (93 endpoints) on the rebuilt top's flow result, before any ECO
+  round; the sixth pass's eco2 missed setup by 74.9 ps and hold by 65.9 ps after its clock slew step.
+  The ECO stage now fixes the clock first and judges it at register and macro clock pins only; a round
+  with that stage has not finished.
+- Top data slew: 118 pins over 320 ps at SS on the rebuilt top's flow result, worst 670 ps, on long
+  wires between repair buffers (the ECO stage's repairs have not run on it).
+- The partition's two surviving mutants (3 and 109): undecided, no killing test.
+- `make signoff` end to end with the top's ECO rounds: not yet run; the first run failed at the top's
+  ECO stage.
 
-Next: in the ECO stage, the clock buffers' slew step ahead of the timing repairs, a clock twin beside its
-original, and the wires of each clock net whose pins do not change kept through the whole route; then a
-round on the top, and the clock balance stage extended to gated leaves.
+Next: the top's ECO rounds on the rebuilt top with the fixed stage, then its whole sign-off run and the
+own checks; the partition pins budgeted against the routed mean arrival in the tree stage.
 
 ## Layout of the repository
 
@@ -141,7 +149,8 @@ round on the top, and the clock balance stage extended to gated leaves.
 
 The project needs the installed sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is
 signed off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with read_slang, Verilator 5,
-Icarus Verilog, Python 3 with docutils, and rumur for the Murphi models (Debian package `rumur`).
+Icarus Verilog, SymbiYosys with Yices for the mutant proofs, Python 3 with docutils, and rumur for the Murphi
+models (Debian package `rumur`).
 
 ## Use
 
@@ -150,7 +159,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the lock comparison, the model's self-test, the document build, the bench, coverage and mutants on
-both levels through `signoff run --only`, the partition flow through global placement with the floorplan, scan, macro and
+both levels through `signoff run --only`, the mutant proofs and their bad cases, the partition flow through global placement with the floorplan, scan, macro and
 supply check, and `signoff run --early` on both levels. It takes about 40 minutes on 15 cores.
 
 Other targets:
@@ -187,6 +196,9 @@ Own checks, each with a `-bad` target that passes only when the check fails on a
     make check-floorplan-agg, make check-floorplan-tile   floorplan, macro, supply and scan targets
     make scan-shift     a pattern through all 25 chains of the final tile netlist in Icarus
     make xcheck         four-state Icarus run: no control output unknown after reset
+    make formal-mutants proofs that the top's five surviving mutants change no output of their unit
+                        (`tests/formal/`); make formal-mutants-bad shows each proof failing on a patch
+                        that does change an output
     make flow-grid-bad  the grid stage's own check (nothing up to M7 added or moved) stops on a partition
                         grid script whose M5 straps are 0.2 um off, and the whole route's (the rails on M1
                         and M2 kept) on one whose M2 rails are drawn 90 nm wide
