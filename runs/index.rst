@@ -400,13 +400,14 @@ level's utilization (cells and macros over the core).
      - ECO stage (first round) with the clock step first: stopped on EST-0104 (commit 3056d49); stopped
        by hand after clock sizing took setup to -22.2 ps (commit 3056d49 with the re-estimate); routed
        with clock wires kept and stopped by hand at 361 markers (commit 357eab7); fourth launch
-       (commit ea2261d) routing at the end of the pass
-     - +23.2 (flow, before routing)
-     - not reported
-     - +10.0 (flow, before routing)
+       (commit ea2261d) routed whole (an hour, 8 threads), GDS; sign-off's parasitics, slack,
+       electrical and clocks only
+     - +19.1 (flow)
+     - 0
+     - -27.7 (FF, func, 118 endpoints)
      - none
-     - 361 (router, stopped)
-     - 540 new cells
+     - none (router)
+     - 5,954 um2 of standard cells; 540 new cells
      - `seventh-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with

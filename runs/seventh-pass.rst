@@ -146,15 +146,34 @@ markers                        16399 1900  1231  388 361 361 361 361
 A net that keeps its wires has no guides, and the router does not move it, as in the fourth pass's
 incremental route; the markers were not read, since the router writes its report only at the end. The
 run was stopped by hand after an hour, and the top now routes its clock nets again with the rest
-(``ECO_KEEP_CLOCK_WIRES = 0``, commit ea2261d). The fourth launch was still routing when this record
-was written; its figures are not in this pass.
+(``ECO_KEEP_CLOCK_WIRES = 0``, commit ea2261d).
+
+The fourth launch routed clean (12,297 markers after the first pass, then 1,584, 1,085, 19, 1, 1 and
+0; an hour on 8 threads) and wrote its GDS. Read by ``signoff run signoff/mpe_tile.toml -D variant=eco
+-D agg=eco2 --only parasitics,slack,electrical,clocks -j 3 --out build/signoff/tile_eco_quick`` and by
+the own scripts (``TILE_VARIANT=eco AGG_VARIANT=eco2``):
+
+=================================== ============= ============================ ============================
+figure                              limit         base                         eco (first round)
+=================================== ============= ============================ ============================
+setup, SS (flow's final report)     0             +23.2 ps                     +19.1 ps
+hold, FF, func / shift (sign-off)   0             -23.1 / -18.8 ps             -27.7 (118) / -29.5 ps (118)
+data slew, SS (sign-off)            0.32 ns       118 pins, 0.670 ns           58 pins, 0.613 ns
+port skew, SS (sign-off)            55.6 ps       104.9 ps                     108.8 ps (105 over)
+flat setup, SS                      0             +23.24 ps                    +14.62 ps
+flat hold, FF, func / shift         0             -15.67 / -17.49 ps           -36.00 (175) / -37.85 ps (211)
+flat skew, SS / FF                  100 ps        203.3 / 150.2 ps             206.9 / 180.8 ps
+=================================== ============= ============================ ============================
+
+The repairs had met hold with 10 ps to spare on the flow's extraction; routed whole, with every clock
+net rewired, hold is short again, worst on ``u_agg3/rb_data`` into ``u_readback/vec_sums``. The
+layout check passes (hold buffers 5.60% of standard-cell area) and the scan shift passes 25 of 25
+chains. The second round (``make flow-tile-eco2``) was started at the end of the pass.
 
 Not run in this pass
 --------------------
 
-- The top's ECO rounds to GDS, and so the top's whole sign-off run, flat timing, clock checks, scan
-  shift and layout check on an ECO round. The top's figures in this pass are of its flow result
-  (variant base).
+- The top's second ECO round, and the top's whole sign-off run on any variant of this build.
 - A whole sign-off run on the top's flow result: only parasitics, slack, electrical and clocks.
 - The clock balance stage, and any fix of the partition pins' budget in the tree stage.
 

@@ -11,8 +11,8 @@ count register files and one 128x64 weight RAM).
 
 ![Routed tile](doc/layout.png)
 
-The routed tile of the top's second ECO round, the hand-off variant (run "sixth pass, mpe_tile, variant
-eco2" in `runs/index.rst`, 316.8 x 316.8 um):
+The routed tile of the top's first ECO round on the rebuilt levels (run "seventh pass, mpe_tile, variant
+eco" in `runs/index.rst`, 316.8 x 316.8 um):
 the four partitions are the dark squares, with the four count register files (west) and the weight RAM
 (east) in the north strip. Colored cells are the top's units: update engine purple, ingress pink, ready
 queue blue, egress orange, broadcast green, counting red, read-back brown, register block cyan and
@@ -42,7 +42,8 @@ That build is gone. The seventh pass (`runs/seventh-pass.rst`) built both levels
 checkout with `make signoff` (flow of commits 3056d49 to ea2261d): the partition through its two ECO
 rounds, signed off again with the same figures, and the top's flow result (variant base), read by
 sign-off's parasitics, slack, electrical and clocks and by flat timing and the clock checks. The top's
-ECO stage, changed in this pass, has not yet finished a round on this build.
+first ECO round with the changed stage routed clean at the end of the pass (setup +19.1 ps, hold -27.7 ps
+at FF, port skew 108.8 ps; quick sign-off and own checks only).
 
 The SRAM views are abstract and typical-only, so every figure that rests on them is an estimate.
 
@@ -88,8 +89,8 @@ on the sixth pass's eco2 `signoff run signoff/mpe_tile.toml` ended SIGNOFF OPEN,
 `make signoff` has run end to end once, from a clean checkout (seventh pass): 11 steps passed and 8
 failed. The partition's steps and sign-off passed; the top's first ECO round stopped on an estimator
 error (EST-0104) in the stage's new clock step, and every top step after it failed for want of its
-result. The stage is fixed (commit 357eab7), and a round on the rebuilt top was still routing at the end
-of the pass.
+result. The stage is fixed (commits 357eab7 and ea2261d), and its first round on the rebuilt top, run by hand,
+routed clean but misses hold by 27.7 ps at FF after its whole route.
 
 Closed:
 
