@@ -1,7 +1,8 @@
 # ECO STAGE ON A ROUTED LEVEL
 # Timing repair on the routed level's parasitics (with ECO_SPEF) and scan control for a level built
 # without it: only new cells move, and only the nets of new or re-mastered cells are routed again, or,
-# with ECO_ROUTE_WHOLE, every signal net is routed again from a new global route.
+# with ECO_ROUTE_WHOLE, every signal net is routed again, from a new global route or, with
+# ECO_KEEP_GUIDES, along its old guides.
 source $::env(MPE_FLOW_DIR)/routed_load.tcl
 # The grid step alone (ECO_GRID_ONLY) routes nothing, so it never takes the whole route's looser grid check.
 set grid_only [expr {[info exists ::env(ECO_GRID_ONLY)] && $::env(ECO_GRID_ONLY)}]
@@ -390,6 +391,8 @@ if {$whole} {
     puts "ECO: the grid changed, so the clock nets are routed again too"
     set keep_clock 0
   }
+  set keep_guides [expr {[info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES)}]
+  if {$keep_guides && $keep_clock} { error "ECO: ECO_KEEP_GUIDES and ECO_KEEP_CLOCK_WIRES exclude each other" }
   set routed_again [dict create]
   foreach net $touched { dict set routed_again [$net getName] 1 }
   set cleared 0
@@ -402,27 +405,43 @@ if {$whole} {
       continue
     }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
-    $net clearGuides
+    if {!$keep_guides} { $net clearGuides }
   }
   set ::kept_guides [dict create]
   puts "ECO: $cleared nets lose their wires, the level is routed whole; [llength $kept_clock] clock nets keep theirs"
-  if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} { source $::env(FASTROUTE_TCL) }
-  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-  }
-  set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) :
-    "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
-  pin_access
-  global_route {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  # A net that keeps its wires loses the guides that the global route gave it, so that the detailed router
-  # leaves it as it is; the guides are kept aside for a retry that removes its wires.
-  foreach net $kept_clock {
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  if {$keep_guides} {
+    # With ECO_KEEP_GUIDES, each net keeps the guides that it has: those of the level's last global route,
+    # or, for a net that the repairs touched, those of the incremental global route above. The detailed
+    # router then lays the wires of an unchanged net, clock nets among them, along its old path.
+    set unguided {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [llength [$net getGuides]]} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      lappend unguided [$net getName]
     }
-    dict set ::kept_guides [$net getName] $guides
-    $net clearGuides
+    if {[llength $unguided]} {
+      error "ECO: [llength $unguided] nets have no guides to keep, first [lrange $unguided 0 4]"
+    }
+    puts "ECO: every net keeps its guides, no new global route"
+  } else {
+    if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} { source $::env(FASTROUTE_TCL) }
+    if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+      source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+    set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) :
+      "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
+    pin_access
+    global_route {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+    # A net that keeps its wires loses the guides that the global route gave it, so that the detailed router
+    # leaves it as it is; the guides are kept aside for a retry that removes its wires.
+    foreach net $kept_clock {
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+      }
+      dict set ::kept_guides [$net getName] $guides
+      $net clearGuides
+    }
   }
 } else {
   foreach net [lsort -unique $touched] {

@@ -108,6 +108,10 @@ export ECO_CLOCK_SLEW_PINS = register
 # Clock nets are routed again with the rest. With their wires kept and no guides, the top's route
 # stalled at 361 markers for four passes.
 export ECO_KEEP_CLOCK_WIRES = 0
+# Every net keeps its guides from the last global route (a net that the repairs touched gets new ones
+# from the incremental global route) and loses only its wires: routed from a new global route, the first
+# round's clock nets took new paths, and hold went from +10.0 ps after the repairs to -27.7 ps at FF.
+export ECO_KEEP_GUIDES = 1
 # CLOCK BALANCE STAGE
 # Each top leaf is brought within 45 ps of the top flops' median arrival, in three rounds, with the
 # partition clock pins' delay cell: the partitions' own flops spread over 71 ps at SS, so flat skew under
