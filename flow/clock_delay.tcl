@@ -1,3 +1,26 @@
+# CLOCK HELPERS
+# Shared by the top's tree stage, the clock balance and the ECO stage.
+
+# The mean late arrival at the top's own flops of clk (partitions and SRAMs left out).
+proc top_flop_mean {} {
+  set sum 0.0
+  set count 0
+  set low ""
+  set high ""
+  foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in {mpe_agg fakeregfile_128x64 fakeram7_128x64}} continue
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} continue
+    set sum [expr {$sum + $late}]
+    if {$low eq "" || $late < $low} { set low $late }
+    if {$high eq "" || $late > $high} { set high $late }
+    incr count
+  }
+  if {!$count} { error "CTS: no top flop of clk has an arrival" }
+  puts [format "CTS: %d top flops of clk, late arrival %.1f to %.1f ps" $count $low $high]
+  return [expr {$sum / $count}]
+}
+
 # CLOCK DELAY BUFFER
 # A buffer between a clock input pin and its net, placed at the pin, its output on a new net of that name
 # with "_net" appended. The top's tree stage uses it for the partition and SRAM clock pins; the caller

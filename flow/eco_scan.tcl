@@ -135,9 +135,31 @@ proc split_sinks {inst} {
   }
   # A driver of one sink has nothing to share: its twin would take the sink and leave it driving
   # nothing (15 such buffers in the top's first round, which flat timing then found without parasitics).
+  # A data net of one sink gets a repeater of the driver's kind halfway along instead: the top's second
+  # round left 49 such drivers, most of them the flow's long-wire buffers in the broadcast block, with
+  # their sinks at up to 519 ps at the largest drive.
   if {[llength $sinks] < 2} {
-    puts "ECO: [$inst getName] drives one sink, not split"
-    return 0
+    if {[$net getSigType] eq "CLOCK" || ![llength $sinks]} {
+      puts "ECO: [$inst getName] drives one sink, not split"
+      return 0
+    }
+    lassign [lindex $sinks 0] iterm x y
+    set number 0
+    while {[$block findInst "eco_repeat_$number"] ne "NULL" || [$block findNet "eco_repeat_net_$number"] ne "NULL"} {
+      incr number
+    }
+    set repeater [odb::dbInst_create $block [$inst getMaster] "eco_repeat_$number"]
+    set repeater_net [odb::dbNet_create $block "eco_repeat_net_$number"]
+    $repeater_net setSigType [$net getSigType]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeater_net
+    $iterm disconnect
+    $iterm connect $repeater_net
+    set box [[$inst findITerm $out_name] getBBox]
+    $repeater setLocation [expr {([$box xMin] + $x) / 2}] [expr {([$box yMin] + $y) / 2}]
+    $repeater setPlacementStatus PLACED
+    puts "ECO: [$inst getName] drives one sink, repeater [$repeater getName] halfway"
+    return 1
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -272,6 +294,241 @@ foreach entry $unloaded {
 }
 puts "ECO: [llength $unloaded] buffers or inverters without a sink removed"
 
+# CLOCK DETOURS
+# With ECO_CLOCK_DETOUR_UM, a clock buffer that drives one buffer (besides the tree builder's dummy
+# loads) and stands more than that many microns off the straight way from its own driver to that buffer
+# is taken out with its dummy loads, and the buffer behind it hangs on the driver's net. On the seventh
+# pass's top the tree builder put the third level of the read-back registers' gated tree beside their
+# upper rows, so that the lower rows' long-wire buffers were fed over 194 um where 130 um would do:
+# those rows came 112 ps after the top flops' mean at FF, the cause of the hold misses into
+# u_readback/vec_sums and of the port skew at TT and FF.
+if {[info exists ::env(ECO_CLOCK_DETOUR_UM)] && $::env(ECO_CLOCK_DETOUR_UM) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  proc inst_distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+  set bypassed {}
+  set involved [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    set net [$output getNet]
+    set up [$input getNet]
+    if {$net eq "NULL" || $up eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![string match clkload* [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    set next [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$next getMaster] getName]]} continue
+    set driver [$up getFirstOutput]
+    if {$driver eq "NULL" || [llength [$up getBTerms]]} continue
+    set previous [$driver getInst]
+    set detour [expr {([inst_distance $previous $inst] + [inst_distance $inst $next] - \
+      [inst_distance $previous $next]) / double($dbu)}]
+    if {$detour <= $::env(ECO_CLOCK_DETOUR_UM)} continue
+    # A chain of two detours is taken one round at a time.
+    if {[dict exists $involved [$inst getName]] || [dict exists $involved [$next getName]]} continue
+    dict set involved [$inst getName] 1
+    dict set involved [$next getName] 1
+    lappend bypassed [list [$inst getName] [$next getName] $detour]
+  }
+  # Edited one at a time, by name: two detours may share a driver, whose net the first one rebuilds.
+  foreach entry $bypassed {
+    lassign $entry name next_name detour
+    set inst [$block findInst $name]
+    set next [$block findInst $next_name]
+    set up [[$inst findITerm A] getNet]
+    set net [[$inst findITerm Y] getNet]
+    set previous [[$up getFirstOutput] getInst]
+    # The driver's net is built again under a new name, with the moved buffer on it, so that the routed
+    # level's extraction, which lacks the new wire, is not read for it and the estimate stands in.
+    if {![string match eco_clock_detour_net_* [$up getName]]} {
+      set number 0
+      while {[$block findNet "eco_clock_detour_net_$number"] ne "NULL"} { incr number }
+      set fresh [odb::dbNet_create $block "eco_clock_detour_net_$number"]
+      $fresh setSigType CLOCK
+      foreach iterm [$up getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+      }
+      odb::dbNet_destroy $up
+      set up $fresh
+    }
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[string match clkload* [[$iterm getInst] getName]]} { lappend dummies [$iterm getInst] }
+    }
+    puts [format "ECO: clock detour of %.1f um, %s taken out with %d dummy loads, %s now on the net of %s" \
+      $detour $name [llength $dummies] $next_name [$previous getName]]
+    set load [$next findITerm A]
+    $load disconnect
+    $load connect $up
+    foreach dummy $dummies {
+      dict unset old_names [$dummy getName]
+      odb::dbInst_destroy $dummy
+    }
+    dict unset old_names $name
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "ECO: [llength $bypassed] clock detours taken out"
+}
+
+# PARASITICS
+# Estimates first, then the extracted parasitics. read_spef drops every estimate, so a net that the
+# extraction lacks, or whose pins changed since the routed level, was left without wires: on the top's
+# first round, the read-back tree's net rebuilt by the detour step had no wire, and the buffer behind it
+# switched 98 ps early at SS. Each such net gets its placement estimate back.
+# Clock wires are estimated on M5, as the tree stage does (19 ohm/um): the routed read-back net of the
+# first round extracted at 20.6 ohm/um and 0.24 fF/um, against the platform's 51 ohm/um and 0.14 fF/um.
+set_wire_rc -clock -layer M5
+proc eco_refresh {} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
+  set count 0
+  foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net isSpecial]} continue
+    set name [$db_net getName]
+    if {[dict exists $::old_pins $name] && [dict get $::old_pins $name] eq [net_pins $db_net]} continue
+    est::estimate_parasitic_net $net
+    incr count
+  }
+  sta::delays_invalid
+  puts "ECO: extraction read, $count new or changed nets estimated"
+}
+
+# PORT REGISTERS IN THEIR WINDOW
+# Sign-off holds the registers on port paths within 55.6 ps of the mean clock arrival at the registers
+# (5% of the period). With ECO_PORT_WINDOW_PS, the port registers (those that ECO_PORT_INPUTS reach and
+# those that reach ECO_PORT_OUTPUTS) that come earlier than the top flops' mean less that window at the
+# slow corner leave their clock driver for a chain fed from its net: delay cells (ECO_PORT_DELAY_CELL,
+# about ECO_PORT_DELAY_STEP_PS each) and last a twin of the driver, as many as the latest of them allows
+# within the mean plus the window, in up to ECO_PORT_ROUNDS rounds. Only those registers move, so that
+# a driver's other sinks, a whole subtree where the driver is not a leaf, keep their arrival. One later
+# than the mean plus the window moves up to its driver's input net, where that saves enough. On the
+# seventh pass's top the input registers u_ingress/pin_data came 88 to 109 ps early at SS, behind a clock
+# gate with one buffer level fewer than its neighbours'.
+source $::env(MPE_FLOW_DIR)/clock_delay.tcl
+proc port_register_pins {} {
+  set cells [dict create]
+  set inputs [get_ports -quiet $::env(ECO_PORT_INPUTS)]
+  set outputs [get_ports -quiet $::env(ECO_PORT_OUTPUTS)]
+  if {![llength $inputs] || ![llength $outputs]} { error "ECO: ECO_PORT_INPUTS or ECO_PORT_OUTPUTS names no port" }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs timing] {
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat -trace_arcs timing] {
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in {mpe_agg fakeregfile_128x64 fakeram7_128x64}} continue
+    if {[dict exists $cells [get_full_name $cell]]} { lappend pins $pin }
+  }
+  return $pins
+}
+proc port_registers_in_window {window} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster $::env(ECO_PORT_DELAY_CELL)]
+  if {$delay_master eq "NULL"} { error "ECO: no delay cell $::env(ECO_PORT_DELAY_CELL)" }
+  set step $::env(ECO_PORT_DELAY_STEP_PS)
+  set port_pins [port_register_pins]
+  if {![llength $port_pins]} { error "ECO: no register on a port path" }
+  set number 0
+  for {set round 1} {$round <= $::env(ECO_PORT_ROUNDS)} {incr round} {
+    set mean [top_flop_mean]
+    set early [dict create]
+    set late_moves {}
+    set low ""
+    set high ""
+    foreach pin $port_pins {
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $late]} continue
+      if {$low eq "" || $late < $low} { set low $late }
+      if {$high eq "" || $late > $high} {
+        set high $late
+        set high_name [get_full_name $pin]
+      }
+      if {$late >= $mean - $window && $late <= $mean + $window} continue
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {$late < $mean - $window} {
+        dict lappend early [$inst getName] [list [sta::sta_to_db_pin $pin] $late]
+        continue
+      }
+      # A late one moves up to its driver's input net where the driver's own delay brings it inside.
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      set gain [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
+      if {$late - $gain < $mean - $window} continue
+      lappend late_moves [list [sta::sta_to_db_pin $pin] [[$inst findITerm A] getNet] $late $gain]
+    }
+    foreach move $late_moves {
+      lassign $move iterm net late gain
+      puts [format "ECO: %s/%s at %.1f ps moves up its clock tree (%.1f ps)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $late $gain]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "ECO: round %d, %d port registers at %.1f to %.1f ps (latest %s), mean %.1f ps, %d drivers with early ones" \
+      $round [llength $port_pins] $low $high $high_name $mean [dict size $early]]
+    if {![dict size $early] && ![llength $late_moves]} break
+    set added [llength $late_moves]
+    dict for {name entries} $early {
+      set inst [$block findInst $name]
+      set lates [lmap entry $entries {lindex $entry 1}]
+      set earliest [tcl::mathfunc::min {*}$lates]
+      set latest [tcl::mathfunc::max {*}$lates]
+      set wanted [expr {int(ceil(($mean - $window - $earliest) / $step))}]
+      set room [expr {int(floor(($mean + $window - $latest) / $step))}]
+      set count [expr {max(0, min($wanted, $room))}]
+      puts [format "ECO: %s, %d early port registers at %.1f to %.1f ps, a chain of %d" \
+        $name [llength $entries] $earliest $latest $count]
+      if {!$count} continue
+      set sum_x 0
+      set sum_y 0
+      foreach entry $entries {
+        set box [[lindex $entry 0] getBBox]
+        incr sum_x [$box xMin]
+        incr sum_y [$box yMin]
+      }
+      set x [expr {$sum_x / [llength $entries]}]
+      set y [expr {$sum_y / [llength $entries]}]
+      set net [[$inst findITerm Y] getNet]
+      for {set k 1} {$k <= $count} {incr k} {
+        while {[$block findInst "eco_port_delay_$number"] ne "NULL" ||
+               [$block findNet "eco_port_delay_net_$number"] ne "NULL"} { incr number }
+        set master [expr {$k == $count ? [$inst getMaster] : $delay_master}]
+        set cell [odb::dbInst_create $block $master "eco_port_delay_$number"]
+        set cell_net [odb::dbNet_create $block "eco_port_delay_net_$number"]
+        $cell_net setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $cell_net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set net $cell_net
+        incr added
+      }
+      foreach entry $entries {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    if {!$added} break
+    eco_refresh
+  }
+}
+
 # TIMING REPAIR
 # With ECO_SPEF (the top), setup and hold are repaired first, on the routed database's extracted
 # parasitics and the cell policy of the flow. Hold may use the HB delay cells here, which the flow bars:
@@ -281,17 +538,16 @@ set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 if {[info exists ::env(ECO_SPEF)]} {
   set_dont_use $::env(DONT_USE_CELLS)
-  # Estimates first, then the extracted parasitics on every net that the extraction knows.
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
+  eco_refresh
   report_worst_slack -max
   report_worst_slack -min
+  if {[info exists ::env(ECO_PORT_WINDOW_PS)] && $::env(ECO_PORT_WINDOW_PS) ne ""} {
+    port_registers_in_window $::env(ECO_PORT_WINDOW_PS)
+  }
   if {$::eco_clock_first} {
     upsize_slow_drivers clock
-    # Edits made through odb leave the estimator's nets stale, which the resizer refuses (EST-0104):
-    # estimate again and read the extraction over it.
-    estimate_parasitics -placement
-    foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
+    # Edits made through odb leave the estimator's nets stale, which the resizer refuses (EST-0104).
+    eco_refresh
     report_worst_slack -max
     report_worst_slack -min
   }

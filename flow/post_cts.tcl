@@ -79,25 +79,6 @@ foreach inst [$block getInsts] {
 # of the top flops' mean late arrival less the partition's insertion delay.
 source $::env(MPE_FLOW_DIR)/clock_delay.tcl
 
-proc top_flop_mean {} {
-  set sum 0.0
-  set count 0
-  set low ""
-  set high ""
-  foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in {mpe_agg fakeregfile_128x64 fakeram7_128x64}} continue
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $late] || abs($late) > 1e6} continue
-    set sum [expr {$sum + $late}]
-    if {$low eq "" || $late < $low} { set low $late }
-    if {$high eq "" || $late > $high} { set high $late }
-    incr count
-  }
-  if {!$count} { error "CTS: no top flop of clk has an arrival" }
-  puts [format "CTS: %d top flops of clk, late arrival %.1f to %.1f ps" $count $low $high]
-  return [expr {$sum / $count}]
-}
-
 if {[env_var_exists_and_non_empty PARTITION_CLOCK_VIEW]} {
   source $::env(MPE_FLOW_DIR)/../scripts/agg_insertion.tcl
   # The mid-point of the view's maximum and minimum clock tree paths, so that the partition's flops lie

@@ -112,6 +112,16 @@ export ECO_KEEP_CLOCK_WIRES = 0
 # from the incremental global route) and loses only its wires: routed from a new global route, the first
 # round's clock nets took new paths, and hold went from +10.0 ps after the repairs to -27.7 ps at FF.
 export ECO_KEEP_GUIDES = 1
+# Clock detours and port registers (see the ECO stage): a clock buffer more than 30 um off the way
+# from its driver to its one buffer sink is taken out; leaves of port registers earlier than the top
+# flops' mean less 35 ps at SS get BUFx4 delay cells (about 25 ps each), two rounds at most.
+export ECO_CLOCK_DETOUR_UM = 30
+export ECO_PORT_WINDOW_PS = 35
+export ECO_PORT_DELAY_CELL = BUFx4_ASAP7_75t_L
+export ECO_PORT_DELAY_STEP_PS = 25
+export ECO_PORT_ROUNDS = 2
+export ECO_PORT_INPUTS = in_valid in_data[*] out_credit
+export ECO_PORT_OUTPUTS = in_credit out_valid out_data[*]
 # CLOCK BALANCE STAGE
 # Each top leaf is brought within 45 ps of the top flops' median arrival, in three rounds, with the
 # partition clock pins' delay cell: the partitions' own flops spread over 71 ps at SS, so flat skew under
