@@ -43,8 +43,13 @@ step tile_eco2 make flow-tile-eco2 AGG_VARIANT=eco2 FLOW_CORES=$cores
 fi
 
 # SIGN-OFF
-step agg_signoff signoff run signoff/mpe_agg.toml -D variant=$AGG_VARIANT -j 4
-step tile_signoff signoff run signoff/mpe_tile.toml -D variant=$TILE_VARIANT -D agg=$AGG_VARIANT -j 4
+# SIGNOFF_CORES cores for each run (4 by default); SIGNOFF_RECORD=1 writes the runs' figures to
+# runs/signoff.csv.
+jobs=${SIGNOFF_CORES:-4}
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+step agg_signoff signoff run signoff/mpe_agg.toml -D variant=$AGG_VARIANT -j $jobs "${record[@]}"
+step tile_signoff signoff run signoff/mpe_tile.toml -D variant=$TILE_VARIANT -D agg=$AGG_VARIANT -j $jobs "${record[@]}"
 
 # OWN CHECKS
 # The floorplan and scan target check judges the placed database, before the tree, repair and fill.
