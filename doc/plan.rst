@@ -553,6 +553,17 @@ on top of the partition's own 71 ps at SS (its view's minimum and maximum clock 
 balanced the partition pins inside the builder, the latest sink was at 708.8 ps and skew 233.3 ps at
 SS. Figures at macro clock pins are estimates.
 
+The ECO stage at the top mends the tree on the routed parasitics before its timing repairs
+(``flow/eco_scan.tcl``; settings in ``flow/mpe_tile/config.mk``). A clock buffer that drives one
+other buffer and stands more than 30 um off the way between its driver and that buffer is taken out
+(the tree builder put the read-back registers' third level beside their upper rows and fed the lower
+rows over 194 um where 130 um would do). Port registers earlier than the top flops' mean less 35 ps
+at SS move to a chain of delay cells fed from their clock driver, and later ones than the mean plus
+35 ps move up one level of their tree, so that sign-off's port window (5% of the period, 55.6 ps)
+holds. With ``ECO_PARTITION_PINS`` the partition pins are brought to their budget on the routed
+parasitics. Its second round at the top (run record "Eighth pass") read port skew of 34.5, 48.0 and
+54.3 ps at SS, TT and FF in sign-off, against 108.8 ps before the clock steps.
+
 The macros' hold time of about 50 ps comes from the typical view and does not shrink at FF, where
 a flop's clock to output is about 20 ps. Every macro input therefore needs about 45 ps of added
 delay at FF. That is 4 x 138 = 552 inputs per partition and 4 x 144 + 73 = 649 at the top. The

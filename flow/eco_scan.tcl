@@ -529,6 +529,73 @@ proc port_registers_in_window {window} {
   }
 }
 
+# PARTITION CLOCK PINS ON THE BUDGET
+# With ECO_PARTITION_PINS, each partition clock pin is brought to its budget, the target of the budget
+# table (flow/clock_budget.csv, slow corner) less the mid-point of the partition view's clock tree
+# paths, on the routed parasitics: a late pin loses a delay cell of its branch where that brings it
+# nearer, an early one gains one. The session's arrivals run higher than the flat tile's (its top flops'
+# mean against the table's target, which the flat tile's mean meets), so the budget is scaled by their
+# ratio. The tree stage budgets the pins on placement estimates: on the top's second ECO round the pins
+# came 32.7 ps after their budget at SS, and the partition banks 40 to 54 ps after the target.
+proc partition_pins_on_budget {} {
+  set block [ord::get_db_block]
+  source $::env(MPE_FLOW_DIR)/../scripts/agg_insertion.tcl
+  set view $::env(PARTITION_CLOCK_VIEW)
+  set insertion [expr {([agg_clock_insertion_ps $view] + [agg_clock_insertion_ps $view min_clock_tree_path]) / 2.0}]
+  set channel [open $::env(MPE_FLOW_DIR)/clock_budget.csv]
+  set table [read $channel]
+  close $channel
+  if {![regexp -line {^slow,([0-9.]+)$} $table -> target]} { error "ECO: no slow target in clock_budget.csv" }
+  set master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DELAY_CELL)]
+  if {$master eq "NULL"} { error "ECO: no delay cell $::env(PARTITION_CLOCK_DELAY_CELL)" }
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mpe_agg"} { lappend partitions [$inst getName] }
+  }
+  if {![llength $partitions]} { error "ECO: ECO_PARTITION_PINS is set but no partition is placed" }
+  set number 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set mean [top_flop_mean]
+    set budget [expr {$mean / $target * ($target - $insertion)}]
+    set changed 0
+    foreach name $partitions {
+      set iterm [[$block findInst $name] findITerm clk]
+      set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      set late [expr {$arrival - $budget}]
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      set action "kept"
+      if {$late > 0 && [[$driver getMaster] getName] eq [$master getName]} {
+        # The delay cells are the tree stage's and this step's, with plain names.
+        set delay [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] - \
+          [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+        if {$late > $delay / 2} {
+          set input [[$driver findITerm A] getNet]
+          set output [[$driver findITerm Y] getNet]
+          foreach sink [$output getITerms] {
+            if {[$sink getInst] eq $driver} continue
+            $sink disconnect
+            $sink connect $input
+          }
+          set action [format "%s (%.1f ps) taken out" [$driver getName] $delay]
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $output
+          incr changed
+        }
+      } elseif {$late < -$::env(ECO_PORT_DELAY_STEP_PS) / 2.0} {
+        while {[$block findInst "eco_pin_delay_$number"] ne "NULL" ||
+               [$block findNet "eco_pin_delay_${number}_net"] ne "NULL"} { incr number }
+        clock_delay_before $iterm $master "eco_pin_delay_$number"
+        set action "eco_pin_delay_$number added"
+        incr changed
+      }
+      puts [format "ECO: round %d, %s/clk at %.1f ps, budget %.1f ps (mean %.1f ps), %s" \
+        $round $name $arrival $budget $mean $action]
+    }
+    if {!$changed} break
+    eco_refresh
+  }
+}
+
 # TIMING REPAIR
 # With ECO_SPEF (the top), setup and hold are repaired first, on the routed database's extracted
 # parasitics and the cell policy of the flow. Hold may use the HB delay cells here, which the flow bars:
@@ -543,6 +610,9 @@ if {[info exists ::env(ECO_SPEF)]} {
   report_worst_slack -min
   if {[info exists ::env(ECO_PORT_WINDOW_PS)] && $::env(ECO_PORT_WINDOW_PS) ne ""} {
     port_registers_in_window $::env(ECO_PORT_WINDOW_PS)
+  }
+  if {[info exists ::env(ECO_PARTITION_PINS)] && $::env(ECO_PARTITION_PINS)} {
+    partition_pins_on_budget
   }
   if {$::eco_clock_first} {
     upsize_slow_drivers clock

@@ -122,6 +122,8 @@ export ECO_PORT_DELAY_STEP_PS = 25
 export ECO_PORT_ROUNDS = 2
 export ECO_PORT_INPUTS = in_valid in_data[*] out_credit
 export ECO_PORT_OUTPUTS = in_credit out_valid out_data[*]
+# The partition clock pins brought to their budget on the routed parasitics (see the ECO stage).
+export ECO_PARTITION_PINS = 1
 # CLOCK BALANCE STAGE
 # Each top leaf is brought within 45 ps of the top flops' median arrival, in three rounds, with the
 # partition clock pins' delay cell: the partitions' own flops spread over 71 ps at SS, so flat skew under
