@@ -409,6 +409,30 @@ level's utilization (cells and macros over the core).
      - none (router)
      - 5,954 um2 of standard cells; 540 new cells
      - `seventh-pass.rst`
+   * - eighth pass, mpe_tile, variant eco2g
+     - mpe_tile
+     - commit fe59803
+     - ECO stage, second round on eco, whole route along the old guides (commit aa9291e), 50 min on
+       8 threads, GDS; sign-off's parasitics, slack, electrical and clocks only
+     - -1.3 (1 endpoint)
+     - -0.001
+     - -0.3 (FF, shift, 3 endpoints)
+     - none
+     - none (router)
+     - 495 new cells
+     - `eighth-pass.rst`
+   * - eighth pass, mpe_tile, variant eco2
+     - mpe_tile
+     - commit fe59803
+     - ECO stage, second round on eco with the clock steps (commit ee9749e), 62 min on 7 threads to
+       GDS; read whole by make signoff SIGNOFF_REBUILD=0 (SIGNOFF OPEN: clocks, electrical)
+     - +24.4
+     - 0
+     - +5.2 (FF, shift)
+     - none
+     - none (router)
+     - 600 new cells
+     - `eighth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.
