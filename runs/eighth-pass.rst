@@ -108,6 +108,36 @@ four pins read 219.7 ps against a budget of 185.9 ps; each lost the tree stage's
 (50.1 ps) and read 179.0 ps. Setup stayed at +24.38 ps and hold went from +5.42 to -13.03 ps before
 the repairs.
 
+The third round (``make flow-tile-eco3 FLOW_CORES=7``, commit 888ce58, with the first two rounds'
+results marked up to date by ``make -o``; 74 min to GDS, on eco2's extraction) took
+out the four partition pins' delay cells, moved 17 early port registers onto chains, split the clock
+driver of the moved register (``wire7408``, 115.2 ps against 60 ps), repaired hold from -15.34 to
++10.01 ps with setup at +24.38 ps, and routed clean (12,824, 1,683, 1,253, 37, 6, 6 and 0 markers;
+311 new cells). Read by the same four checks (``--out build/signoff/tile_eco3_quick``) and the own
+scripts (``FLAT_RUN=eco3``):
+
+=================================== ============= ============================ ============================
+figure                              limit         eco2                         eco3
+=================================== ============= ============================ ============================
+setup, SS (sign-off)                0             +24.4 ps                     +23.8 ps
+hold, FF (sign-off)                 0             +5.2 ps                      -1.7 ps (7 func, 9 shift)
+port skew, SS / TT / FF             55.6 ps       34.5 / 48.0 / 54.3 ps        34.7 / 48.8 / 54.9 ps
+clock slew, TT                      60 ps         113.2 ps (1 pin)             77.6 ps (1 pin)
+data slew, SS                       0.32 ns       48 pins, 0.686 ns            39 pins, 0.620 ns
+flat hold, FF, func / shift         0             -1.07 / -2.87 ps             -6.51 (15) / -8.32 ps (25)
+flat skew, SS / FF                  100 ps        158.1 / 116.9 ps             156.8 / 117.1 ps
+partition pins, SS / FF             30 ps         +32.7 / +27.3 ps             -2.1 / +9.3 ps
+partition banks, SS                 30 ps         40.0 to 53.6 ps late         pass
+register file 3, SS                 30 ps         48.5 ps early                47.4 ps early
+=================================== ============= ============================ ============================
+
+The partition pins and banks now meet their budget, but the earlier partition clock costs hold: the
+misses are ``u_regs/held_even`` into the weight RAM's write data (the macro's 50 ps hold time), 10
+ps short of what the repairs left. The layout check passes (hold buffers 6.65%) and so does the scan
+shift (25 of 25 chains). Flat skew hardly moves: it is the spread of the top's own flops (380 to 537
+ps at SS) behind their clock gates. eco2 stays the hand-off variant, since its slack passes; a fourth
+round on eco3 was started at the end of the pass.
+
 Whole reading of the hand-off variants
 --------------------------------------
 

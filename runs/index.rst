@@ -433,6 +433,18 @@ level's utilization (cells and macros over the core).
      - none (router)
      - 600 new cells
      - `eighth-pass.rst`
+   * - eighth pass, mpe_tile, variant eco3
+     - mpe_tile
+     - commit fe59803
+     - ECO stage, third round on eco2 with the partition-pin step (commit 888ce58), 7 threads to GDS;
+       sign-off's parasitics, slack, electrical and clocks, flat timing and clock checks
+     - +23.8
+     - 0
+     - -1.7 (FF, 7 endpoints func, 9 shift)
+     - none
+     - none (router)
+     - 311 new cells
+     - `eighth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.
