@@ -122,8 +122,10 @@ Open, largest first:
 - Top clock skew over the flat tile: 158.1 ps at SS and 116.9 ps at FF against 100 ps; the four
   partition pins 32.7 ps after their budget at SS (tolerance 30 ps) and the 16 partition banks 40 to
   54 ps after the target, since the tree stage budgets the pins on placement estimates; register
-  file 3 48.5 ps early. The ECO stage's partition-pin step (commit 888ce58) brought the pins to 6.9
-  ps before their budget in a trial session; its round is in the eighth-pass record.
+  file 3 48.5 ps early. On the top's third ECO round (variant eco3, commit 888ce58, read by sign-off's
+  parasitics, slack, electrical and clocks and the own checks only) the ECO stage's partition-pin step
+  brought the pins to 2.1 ps before their budget and the banks inside it, but hold then misses by 1.7
+  ps at FF into the weight RAM, so eco2 stays the hand-off variant.
 - Top data slew: 48 pins over 320 ps at SS, worst 686 ps, on nets between the north strip and the
   middle channel that the router takes around the upper partitions through the centre channel on M2
   and M3 (about 290 um) instead of over them on M7; the halfway repeaters can only stand at the
