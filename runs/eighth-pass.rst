@@ -138,6 +138,18 @@ shift (25 of 25 chains). Flat skew hardly moves: it is the spread of the top's o
 ps at SS) behind their clock gates. eco2 stays the hand-off variant, since its slack passes; a fourth
 round on eco3 was started at the end of the pass.
 
+Cross-partition nets
+--------------------
+
+The data slew misses sit on nets between the north strip (y about 275 um) and the middle channel (y
+about 141 um). The partition abstract blocks M1 to M6 only, and the global router had M7 resources
+(315,880 after derating on the top's flow), yet it took these nets around the upper partitions
+through the centre channel: ``eco_repeat_net_28`` has guides of 152 um on M2 and 135 um on M3, for a
+straight distance of about 150 um. A probe session (not a stage of the flow) routed eco2 globally
+again with ``global_route -resistance_aware``: of five such nets, one moved onto M7 (140 um) and three
+stayed in the centre channel on M3. Guides drawn by the ECO stage over the partition on M7 are the
+next thing to try.
+
 Whole reading of the hand-off variants
 --------------------------------------
 
