@@ -138,6 +138,17 @@ shift (25 of 25 chains). Flat skew hardly moves: it is the spread of the top's o
 ps at SS) behind their clock gates. eco2 stays the hand-off variant, since its slack passes; a fourth
 round on eco3 was started at the end of the pass.
 
+The fourth round (by hand with the stage of commit 888ce58 and the target's settings, as variant
+eco4 on eco3's extraction, 8 threads, about 60 min to GDS; no make rule) split the moved register's
+clock driver again and routed clean (12,731, 1,763, 1,215, 20, 5, 5 and 0 markers). Read by the same
+four checks (``--out build/signoff/tile_eco4_quick``, ``-j 12``) and by flat timing and the clock
+checks (``FLAT_RUN=eco4``): setup +27.4 ps and hold +0.3 ps at sign-off, every slack item passing;
+port skew 32.1 / 47.3 / 53.5 ps at SS / TT / FF; clock slew 73.6 ps at TT on ``u_egress/out_valid``
+(one pin); data slew 38 pins, worst 0.762 ns; flat timing passes in all four sessions (setup +15.87
+ps, hold +0.34 ps at FF in both modes); flat skew 155.6 ps at SS and 116.1 ps at FF; partition pins
+1.0 ps before their budget at SS; register file 3 47.6 ps early. It was not read whole by ``signoff
+run`` before the pass ended, so eco2 stays the hand-off variant; eco4 is the best top layout so far.
+
 Cross-partition nets
 --------------------
 

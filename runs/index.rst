@@ -445,6 +445,18 @@ level's utilization (cells and macros over the core).
      - none (router)
      - 311 new cells
      - `eighth-pass.rst`
+   * - eighth pass, mpe_tile, variant eco4
+     - mpe_tile
+     - commit fe59803
+     - ECO stage, fourth round on eco3 by hand (stage of commit 888ce58), 8 threads to GDS; sign-off's
+       parasitics, slack, electrical and clocks, flat timing and clock checks
+     - +27.4
+     - 0
+     - +0.3 (FF)
+     - none
+     - none (router)
+     - not counted
+     - `eighth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

@@ -137,8 +137,14 @@ Open, largest first:
 - The partition's two surviving mutants (3 and 109): undecided, no killing test.
 - `make signoff` from a clean checkout with the top's ECO rounds passing: not yet run whole.
 
+A fourth top round by hand (variant eco4, `runs/eighth-pass.rst`), read only by sign-off's
+parasitics, slack, electrical and clocks and by the own timing checks, meets slack at every corner
+(setup +27.4 ps, hold +0.3 ps), port skew, the partition budgets and flat timing in all four sessions;
+it still misses the clock slew on one pin (73.6 ps), data slew on 38 pins, flat skew (155.6 ps) and
+register file 3's budget. It is the best top layout so far but has not been read whole.
+
 Next: route the slow cross-partition nets over the partitions on M7, size the moved register's clock
-driver, and run the top's sign-off again on the third round.
+driver, and read the fourth round whole.
 
 ## Layout of the repository
 
