@@ -1,15 +1,17 @@
 # CLOCK HELPERS
 # Shared by the top's tree stage, the clock balance and the ECO stage.
 
-# The mean late arrival at the top's own flops of clk (partitions and SRAMs left out).
-proc top_flop_mean {} {
+# The mean late arrival at the top's own flops of clk (partitions and SRAMs left out). With
+# arrival_min_rise, the mean early arrival: with the slow and fast corners loaded, that is the fast
+# corner's, which the ECO stage's port step judges too.
+proc top_flop_mean {{property arrival_max_rise}} {
   set sum 0.0
   set count 0
   set low ""
   set high ""
   foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
     if {[get_property [get_cells -of_objects $pin] ref_name] in {mpe_agg fakeregfile_128x64 fakeram7_128x64}} continue
-    set late [get_property $pin arrival_max_rise]
+    set late [get_property $pin $property]
     if {![string is double -strict $late] || abs($late) > 1e6} continue
     set sum [expr {$sum + $late}]
     if {$low eq "" || $late < $low} { set low $late }
@@ -17,7 +19,7 @@ proc top_flop_mean {} {
     incr count
   }
   if {!$count} { error "CTS: no top flop of clk has an arrival" }
-  puts [format "CTS: %d top flops of clk, late arrival %.1f to %.1f ps" $count $low $high]
+  puts [format "CTS: %d top flops of clk, %s %.1f to %.1f ps" $count $property $low $high]
   return [expr {$sum / $count}]
 }
 

@@ -422,15 +422,21 @@ proc eco_refresh {} {
 
 # PORT REGISTERS IN THEIR WINDOW
 # Sign-off holds the registers on port paths within 55.6 ps of the mean clock arrival at the registers
-# (5% of the period). With ECO_PORT_WINDOW_PS, the port registers (those that ECO_PORT_INPUTS reach and
-# those that reach ECO_PORT_OUTPUTS) that come earlier than the top flops' mean less that window at the
-# slow corner leave their clock driver for a chain fed from its net: delay cells (ECO_PORT_DELAY_CELL,
-# about ECO_PORT_DELAY_STEP_PS each) and last a twin of the driver, as many as the latest of them allows
-# within the mean plus the window, in up to ECO_PORT_ROUNDS rounds. Only those registers move, so that
-# a driver's other sinks, a whole subtree where the driver is not a leaf, keep their arrival. One later
-# than the mean plus the window moves up to its driver's input net, where that saves enough. On the
-# seventh pass's top the input registers u_ingress/pin_data came 88 to 109 ps early at SS, behind a clock
-# gate with one buffer level fewer than its neighbours'.
+# (5% of the period), at every corner. With ECO_PORT_WINDOW_PS, the port registers (those that
+# ECO_PORT_INPUTS reach and those that reach ECO_PORT_OUTPUTS) are judged against the top flops' mean
+# at both corners of the session: the late arrival, the slow corner's, and the early one, the fast
+# corner's. One earlier than the mean less the window at either corner leaves its clock driver for a
+# chain fed from its net: delay cells (ECO_PORT_DELAY_CELL, about ECO_PORT_DELAY_STEP_PS each at the slow
+# corner, in proportion to the means at the fast one) and last a twin of the driver, as many as the
+# latest of them allows within the mean plus the window, in up to ECO_PORT_ROUNDS rounds. Only those
+# registers move, so that a driver's other sinks, a whole subtree where the driver is not a leaf, keep
+# their arrival. One later than the mean plus the window at either corner moves up to its driver's
+# input net where that brings it inside at both corners. On the seventh
+# pass's top the input registers u_ingress/pin_data came 88 to 109 ps early at SS, behind a clock gate
+# with one buffer level fewer than its neighbours'. On the fifth round, judged at the slow corner alone,
+# the scan chain head u_readback/vec_sums[423] stood 34.2 ps after the mean there and 55.6 ps after it
+# at FF (sign-off), behind a long-wire buffer of the read-back tree whose delay scales less than a
+# cell's between the corners.
 source $::env(MPE_FLOW_DIR)/clock_delay.tcl
 proc port_register_pins {} {
   set cells [dict create]
@@ -459,56 +465,75 @@ proc port_registers_in_window {window} {
   set port_pins [port_register_pins]
   if {![llength $port_pins]} { error "ECO: no register on a port path" }
   set number 0
-  for {set round 1} {$round <= $::env(ECO_PORT_ROUNDS)} {incr round} {
+  set rounds $::env(ECO_PORT_ROUNDS)
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Slow corner (late arrivals) and fast corner (early arrivals), each against its own mean.
     set mean [top_flop_mean]
+    set mean_fast [top_flop_mean arrival_min_rise]
+    set step_fast [expr {$step * $mean_fast / $mean}]
     set early [dict create]
     set late_moves {}
-    set low ""
-    set high ""
+    set worst_slow 0.0
+    set worst_fast 0.0
+    set worst_name ""
     foreach pin $port_pins {
       set late [get_property $pin arrival_max_rise]
-      if {![string is double -strict $late]} continue
-      if {$low eq "" || $late < $low} { set low $late }
-      if {$high eq "" || $late > $high} {
-        set high $late
-        set high_name [get_full_name $pin]
+      set fast [get_property $pin arrival_min_rise]
+      if {![string is double -strict $late] || ![string is double -strict $fast]} continue
+      set off_slow [expr {$late - $mean}]
+      set off_fast [expr {$fast - $mean_fast}]
+      if {max(abs($off_slow), abs($off_fast)) > max(abs($worst_slow), abs($worst_fast))} {
+        set worst_slow $off_slow
+        set worst_fast $off_fast
+        set worst_name [get_full_name $pin]
       }
-      if {$late >= $mean - $window && $late <= $mean + $window} continue
+      set is_late [expr {$off_slow > $window || $off_fast > $window}]
+      set is_early [expr {$off_slow < -$window || $off_fast < -$window}]
+      if {!$is_late && !$is_early} continue
+      if {$is_late && $is_early} {
+        puts [format "ECO: %s at %+.1f ps (slow) and %+.1f ps (fast) is off both ways, kept" \
+          [get_full_name $pin] $off_slow $off_fast]
+        continue
+      }
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       if {$driver eq ""} continue
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       if {![string match BUF* [[$inst getMaster] getName]]} continue
-      if {$late < $mean - $window} {
-        dict lappend early [$inst getName] [list [sta::sta_to_db_pin $pin] $late]
+      if {$is_early} {
+        dict lappend early [$inst getName] [list [sta::sta_to_db_pin $pin] $off_slow $off_fast]
         continue
       }
-      # A late one moves up to its driver's input net where the driver's own delay brings it inside.
+      # A late one moves up to its driver's input net where the driver's own delay brings it inside at
+      # both corners; the others are left to the step that hangs late flops on a nearby leaf.
       set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
       set gain [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
-      if {$late - $gain < $mean - $window} continue
-      lappend late_moves [list [sta::sta_to_db_pin $pin] [[$inst findITerm A] getNet] $late $gain]
+      set gain_fast [expr {[get_property $driver arrival_min_rise] - [get_property $input arrival_min_rise]}]
+      if {$off_slow - $gain < -$window || $off_fast - $gain_fast < -$window} continue
+      lappend late_moves [list [sta::sta_to_db_pin $pin] [[$inst findITerm A] getNet] $off_slow $off_fast $gain]
     }
     foreach move $late_moves {
-      lassign $move iterm net late gain
-      puts [format "ECO: %s/%s at %.1f ps moves up its clock tree (%.1f ps)" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $late $gain]
+      lassign $move iterm net off_slow off_fast gain
+      puts [format "ECO: %s/%s at %+.1f ps (slow) and %+.1f ps (fast) moves up its clock tree (%.1f ps at the slow corner)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $off_slow $off_fast $gain]
       $iterm disconnect
       $iterm connect $net
     }
-    puts [format "ECO: round %d, %d port registers at %.1f to %.1f ps (latest %s), mean %.1f ps, %d drivers with early ones" \
-      $round [llength $port_pins] $low $high $high_name $mean [dict size $early]]
+    puts [format "ECO: round %d, %d port registers, means %.1f ps (slow) and %.1f ps (fast), farthest %s at %+.1f and %+.1f ps, %d drivers with early ones, %d late ones moved up" \
+      $round [llength $port_pins] $mean $mean_fast $worst_name $worst_slow $worst_fast [dict size $early] [llength $late_moves]]
     if {![dict size $early] && ![llength $late_moves]} break
     set added [llength $late_moves]
     dict for {name entries} $early {
       set inst [$block findInst $name]
-      set lates [lmap entry $entries {lindex $entry 1}]
-      set earliest [tcl::mathfunc::min {*}$lates]
-      set latest [tcl::mathfunc::max {*}$lates]
-      set wanted [expr {int(ceil(($mean - $window - $earliest) / $step))}]
-      set room [expr {int(floor(($mean + $window - $latest) / $step))}]
+      set wanted 0
+      set room 1000000
+      foreach entry $entries {
+        lassign $entry iterm off_slow off_fast
+        set wanted [expr {max($wanted, int(ceil((-$window - $off_slow) / $step)), int(ceil((-$window - $off_fast) / $step_fast)))}]
+        set room [expr {min($room, int(floor(($window - $off_slow) / $step)), int(floor(($window - $off_fast) / $step_fast)))}]
+      }
       set count [expr {max(0, min($wanted, $room))}]
-      puts [format "ECO: %s, %d early port registers at %.1f to %.1f ps, a chain of %d" \
-        $name [llength $entries] $earliest $latest $count]
+      puts [format "ECO: %s, %d early port registers, a chain of %d (%d wanted, room for %d)" \
+        $name [llength $entries] $count $wanted $room]
       if {!$count} continue
       set sum_x 0
       set sum_y 0
@@ -541,6 +566,120 @@ proc port_registers_in_window {window} {
       }
     }
     if {!$added} break
+    eco_refresh
+  }
+}
+
+# LATE FLOPS ONTO A NEARBY LEAF
+# Flat skew takes every flop of the tile, the partitions' too, whose own tree spreads them over 60 ps
+# behind their pin; sign-off's port window takes the registers on port paths at every corner. Where a
+# leaf comes late because of the wire before it, its flops can take the clock from another leaf nearby.
+# With ECO_FLOP_LATE_PS, a top flop of clk more than that after the top flops' mean at the slow corner,
+# and with ECO_PORT_WINDOW_PS a port register more than the window off the mean at either corner, is
+# hung on the nearest other leaf within ECO_FLOP_RADIUS_UM behind the same clock gate (or none), whose
+# flops lie between the mean less ECO_FLOP_EARLY_PS and 10 ps under the bound at the slow corner (for a
+# port register, 10 ps inside the window at both corners), at most ECO_FLOP_PER_LEAF flops a leaf, in
+# two rounds. A leaf is a buffer that drives top flops' clock pins.
+# On the fifth round's top the flat tile's skew was 156.1 ps at SS against 100 ps, from the top's own
+# flops, 381.0 to 537.1 ps behind the clock pin; the latest were the register block's leaves behind
+# repair buffers on long clock wires (the wire before clkbuf_leaf_77_clk_regs alone took 62 ps), up to
+# 109 ps after the session's mean. Moving such a leaf up its tree in place of its flops (tried in the
+# sixth pass's first attempt at this step, not routed) added the leaf's long wire to the net above it:
+# the SRAM clock pins on that net came 60 ps later.
+proc clock_gate_key {inst} {
+  # The first cell up the chain of buffers that is not a buffer, or the port.
+  for {set level 0} {$level < 40} {incr level} {
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "port" }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+proc flops_to_near_leaves {late_bound early_bound radius per_leaf port_window} {
+  set block [ord::get_db_block]
+  set reach [expr {$radius * [$block getDbUnitsPerMicron]}]
+  set port_pins [dict create]
+  if {$port_window ne ""} {
+    foreach pin [port_register_pins] { dict set port_pins [get_full_name $pin] 1 }
+  }
+  for {set round 1} {$round <= 2} {incr round} {
+    set mean [top_flop_mean]
+    set mean_fast [top_flop_mean arrival_min_rise]
+    # Leaves: driver, gate key, place and the latest and earliest arrival of their top flops.
+    set leaves [dict create]
+    set flops {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in {mpe_agg fakeregfile_128x64 fakeram7_128x64}} continue
+      set late [get_property $pin arrival_max_rise]
+      set fast [get_property $pin arrival_min_rise]
+      if {![string is double -strict $late] || ![string is double -strict $fast]} continue
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} continue
+      set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![string match BUF* [[$leaf getMaster] getName]]} continue
+      set name [$leaf getName]
+      if {![dict exists $leaves $name]} {
+        dict set leaves $name [dict create inst $leaf key [clock_gate_key $leaf] count 0 \
+          slow_high -1e9 slow_low 1e9 fast_high -1e9 fast_low 1e9]
+      }
+      dict with leaves $name {
+        set slow_high [expr {max($slow_high, $late - $mean)}]
+        set slow_low [expr {min($slow_low, $late - $mean)}]
+        set fast_high [expr {max($fast_high, $fast - $mean_fast)}]
+        set fast_low [expr {min($fast_low, $fast - $mean_fast)}]
+        incr count
+      }
+      lappend flops [list $pin $name [expr {$late - $mean}] [expr {$fast - $mean_fast}]]
+    }
+    set moved 0
+    set kept 0
+    set taken [dict create]
+    foreach entry $flops {
+      lassign $entry pin own off_slow off_fast
+      set is_port [dict exists $port_pins [get_full_name $pin]]
+      set late_flop [expr {$late_bound ne "" && $off_slow > $late_bound}]
+      set late_port [expr {$is_port && ($off_slow > $port_window || $off_fast > $port_window)}]
+      if {!$late_flop && !$late_port} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      set key [dict get $leaves $own key]
+      set best ""
+      set best_distance 0
+      dict for {name data} $leaves {
+        if {$name eq $own || [dict get $data key] ne $key || $key eq ""} continue
+        if {[dict exists $taken $name] && [dict get $taken $name] >= $per_leaf} continue
+        lassign [[dict get $data inst] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
+        if {[dict get $data slow_low] < -$early_bound} continue
+        if {$late_bound ne "" && [dict get $data slow_high] > $late_bound - 10.0} continue
+        if {$is_port && ([dict get $data slow_high] > $port_window - 10.0 || [dict get $data fast_high] > $port_window - 10.0 ||
+                         [dict get $data slow_low] < 10.0 - $port_window || [dict get $data fast_low] < 10.0 - $port_window)} continue
+        set best $name
+        set best_distance $distance
+      }
+      if {$best eq ""} {
+        incr kept
+        puts [format "ECO: %s at %+.1f ps (slow) and %+.1f ps (fast) has no leaf within reach, kept" \
+          [get_full_name $pin] $off_slow $off_fast]
+        continue
+      }
+      set net [[[dict get $leaves $best inst] findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $net
+      dict incr taken $best
+      incr moved
+      puts [format "ECO: %s at %+.1f ps (slow) and %+.1f ps (fast) moves from %s to %s (%.1f um, its flops %+.1f to %+.1f ps)" \
+        [get_full_name $pin] $off_slow $off_fast $own $best [expr {$best_distance / double([$block getDbUnitsPerMicron])}] \
+        [dict get $leaves $best slow_low] [dict get $leaves $best slow_high]]
+    }
+    puts "ECO: round $round, $moved late flops onto a nearby leaf, $kept kept"
+    if {!$moved} break
     eco_refresh
   }
 }
@@ -648,6 +787,11 @@ if {[info exists ::env(ECO_SPEF)]} {
     report_worst_slack -max
     report_worst_slack -min
   }
+  set flop_bound [expr {[info exists ::env(ECO_FLOP_LATE_PS)] ? $::env(ECO_FLOP_LATE_PS) : ""}]
+  set port_window [expr {[info exists ::env(ECO_PORT_WINDOW_PS)] ? $::env(ECO_PORT_WINDOW_PS) : ""}]
+  if {$flop_bound ne "" || $port_window ne ""} {
+    flops_to_near_leaves $flop_bound $::env(ECO_FLOP_EARLY_PS) $::env(ECO_FLOP_RADIUS_UM) $::env(ECO_FLOP_PER_LEAF) $port_window
+  }
   if {[info exists ::env(ECO_PORT_WINDOW_PS)] && $::env(ECO_PORT_WINDOW_PS) ne ""} {
     port_registers_in_window $::env(ECO_PORT_WINDOW_PS)
   }
@@ -669,7 +813,21 @@ if {[info exists ::env(ECO_SPEF)]} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_buffering
   report_worst_slack -max
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+  # With ECO_PARTITION_HOLD_DERATE, hold is repaired with the partitions' arcs derated early by that
+  # factor in place of the constraints' 0.95: flat timing reads paths that a partition launches faster
+  # than the partition's view does (on the fifth round u_agg3/rb_data into u_readback/vec_sums held
+  # -1.58 ps at FF in shift flat, +5.7 ps at sign-off with the views), so these paths get that much more
+  # margin. The constraints' derate comes back before anything is written.
+  set partition_derate [expr {[info exists ::env(ECO_PARTITION_HOLD_DERATE)] && $::env(ECO_PARTITION_HOLD_DERATE) ne ""}]
+  if {$partition_derate} {
+    set_timing_derate -early $::env(ECO_PARTITION_HOLD_DERATE) -cell_delay [get_lib_cells */mpe_agg]
+    report_worst_slack -min
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
+  if {$partition_derate} {
+    report_worst_slack -min
+    set_timing_derate -early 0.95 -cell_delay [get_lib_cells */mpe_agg]
+  }
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
   report_worst_slack -max
   report_worst_slack -min

@@ -88,12 +88,15 @@ $(TILE_ECO2)/6_final.gds: $(TILE_ECO)/6_final.gds $(abspath flow/eco_scan.tcl) $
 # Further rounds at the top, each on the round before and its extraction, with the clock steps of the
 # stage (detours taken out, port registers brought into their window, partition pins onto their budget)
 # ahead of its repairs: eco3 on eco2, eco4 on eco3, eco5 on eco4, the first with the slow nets routed
-# over the partitions and the SRAM clock pins on their budget, and eco6 on eco5. The third argument adds
-# settings of a round: eco5 was run with the trunks' data threshold at the stage's slew limit (288 ps).
+# over the partitions and the SRAM clock pins on their budget, and eco6 on eco5 (stopped in its route).
+# The third argument adds settings of a round: eco5 was run with the trunks' data threshold at the stage's
+# slew limit (288 ps). eco7 and eco8 start from eco5 with the threshold at 300 ps, which takes the three
+# nets left over the slew limit there (334 to 355 ps in the session, the next at 288 ps): eco7 without the
+# late flops step, eco8 with it.
 define TILE_ROUND
 TILE_$(1) := $(FLOW_WORK)/results/asap7/mpe_tile/$(1)
 flow-tile-$(1): $$(TILE_$(1))/6_final.gds
-$$(TILE_$(1))/6_final.gds: $(FLOW_WORK)/results/asap7/mpe_tile/$(2)/6_final.gds $(abspath flow/eco_scan.tcl) $(abspath flow/routed_load.tcl) $(abspath flow/clock_delay.tcl) $(abspath flow/trunk.tcl)
+$$(TILE_$(1))/6_final.gds: $(FLOW_WORK)/results/asap7/mpe_tile/$(2)/6_final.gds $(abspath flow/eco_scan.tcl) $(abspath flow/routed_load.tcl) $(abspath flow/clock_delay.tcl) $(abspath flow/clock_balance.tcl) $(abspath flow/trunk.tcl)
 	$$(call ECO_STEPS,$(TILE_CONFIG),$(FLOW_WORK)/results/asap7/mpe_tile/$(2),$$(TILE_$(1)),ECO_SPEF=$(FLOW_WORK)/results/asap7/mpe_tile/$(2)/6_final.spef AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$$(AGG_VARIANT) $(3))
 .PHONY: flow-tile-$(1)
 endef
@@ -101,6 +104,8 @@ $(eval $(call TILE_ROUND,eco3,eco2))
 $(eval $(call TILE_ROUND,eco4,eco3))
 $(eval $(call TILE_ROUND,eco5,eco4,ECO_TRUNK_SLEW_PS=288))
 $(eval $(call TILE_ROUND,eco6,eco5))
+$(eval $(call TILE_ROUND,eco7,eco5,ECO_TRUNK_SLEW_PS=300 ECO_FLOP_LATE_PS=))
+$(eval $(call TILE_ROUND,eco8,eco5,ECO_TRUNK_SLEW_PS=300))
 
 # GRID STAGES
 # The ECO stage's supply grid alone on a routed level (ECO_GRID_ONLY), as variant grid: no signal net

@@ -113,15 +113,32 @@ export ECO_KEEP_CLOCK_WIRES = 0
 # round's clock nets took new paths, and hold went from +10.0 ps after the repairs to -27.7 ps at FF.
 export ECO_KEEP_GUIDES = 1
 # Clock detours and port registers (see the ECO stage): a clock buffer more than 30 um off the way
-# from its driver to its one buffer sink is taken out; leaves of port registers earlier than the top
-# flops' mean less 35 ps at SS get BUFx4 delay cells (about 25 ps each), two rounds at most.
+# from its driver to its one buffer sink is taken out; port registers more than 35 ps off the top flops'
+# mean at SS or at FF are moved up their tree or get BUFx4 delay cells (about 25 ps each at SS), three
+# rounds at most. The port paths are those of the link ports and of the scan chains' ends, which
+# sign-off's port window counts in the functional mode too (the chain head u_readback/vec_sums[423] was
+# the fifth round's farthest at FF).
 export ECO_CLOCK_DETOUR_UM = 30
 export ECO_PORT_WINDOW_PS = 35
 export ECO_PORT_DELAY_CELL = BUFx4_ASAP7_75t_L
 export ECO_PORT_DELAY_STEP_PS = 25
-export ECO_PORT_ROUNDS = 2
-export ECO_PORT_INPUTS = in_valid in_data[*] out_credit
-export ECO_PORT_OUTPUTS = in_credit out_valid out_data[*]
+export ECO_PORT_ROUNDS = 3
+export ECO_PORT_INPUTS = in_valid in_data[*] out_credit scan_in[*]
+export ECO_PORT_OUTPUTS = in_credit out_valid out_data[*] scan_out[*]
+# Late flops (see the ECO stage): a top flop more than 38 ps after the top flops' mean at SS, or a port
+# register more than 35 ps off it at SS or FF, takes the clock from the nearest leaf within 50 um behind
+# the same gate whose flops lie within the bound (the window) and no earlier than the mean less 50 ps,
+# four flops a leaf at most. In the session the top flops' mean runs about 6% over the flat tile's
+# (462.1 against 432.4 ps at SS on the fifth round) and the partitions' flops lie 399 to 460 ps behind
+# the flat tile's clock pin, so that top flops under the mean plus 38 ps (about 470 ps flat) hold flat
+# skew near 90 ps with the earliest top flops at about 381 ps.
+export ECO_FLOP_LATE_PS = 38
+export ECO_FLOP_EARLY_PS = 50
+export ECO_FLOP_RADIUS_UM = 50
+export ECO_FLOP_PER_LEAF = 4
+# Hold on paths that the partitions launch is repaired with their arcs derated early by 0.90 in place of
+# 0.95 (see the ECO stage): flat timing read them up to 7.3 ps worse than the views on the fifth round.
+export ECO_PARTITION_HOLD_DERATE = 0.90
 # The partition clock pins brought to their budget on the routed parasitics (see the ECO stage).
 export ECO_PARTITION_PINS = 1
 # Slow nets between the strip and the middle channel are routed over the partitions on M6 and M7 (see
