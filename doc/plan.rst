@@ -571,6 +571,24 @@ repeater can stand. With ``ECO_TRUNK_MIN_UM`` the ECO stage routes each such net
 its slew limit along guides of its own, up to M6 in the driver's row and down M7 in each sink's column
 (``flow/trunk.tcl``).
 
+Sign-off judges the port window at every corner, and counts the scan chains' heads and tails among
+the port registers in the functional mode too (their scan input and output paths are timed). On the
+fifth round the chain head ``u_readback/vec_sums[423]`` stood 34.2 ps after the mean at SS but
+55.6 ps after it at FF, behind a long clock wire whose delay shrinks less than a cell's between the
+corners. The port step therefore counts ``scan_in`` and ``scan_out`` with the link ports and judges
+each register at both corners loaded in the session (its late arrival at SS and its early one at FF,
+each against the top flops' mean at that corner). Moving such a register up its tree does not help
+where the wire is the delay: the register's own wire then hangs on the long net above. A late top flop
+(with ``ECO_FLOP_LATE_PS``, 38 ps after the mean at SS) or a late port register instead takes the clock
+from the nearest other leaf within 50 um behind the same clock gate whose flops lie inside the bound,
+at most four flops to a leaf.
+
+Flat timing reads hold on paths that a partition launches up to 7.3 ps worse than sign-off does with
+the partition's views (fifth round: -1.58 ps at FF in ``shift`` flat, +5.7 ps at sign-off). The top's
+hold repair therefore runs with the partitions' arcs derated early by 0.90 in place of the
+constraints' 0.95 (``ECO_PARTITION_HOLD_DERATE``), which gives those paths about 10 ps more margin; the
+constraints' derate comes back before anything is written.
+
 The macros' hold time of about 50 ps comes from the typical view and does not shrink at FF, where
 a flop's clock to output is about 20 ps. Every macro input therefore needs about 45 ps of added
 delay at FF. That is 4 x 138 = 552 inputs per partition and 4 x 144 + 73 = 649 at the top. The

@@ -430,8 +430,8 @@ proc eco_refresh {} {
 # corner, in proportion to the means at the fast one) and last a twin of the driver, as many as the
 # latest of them allows within the mean plus the window, in up to ECO_PORT_ROUNDS rounds. Only those
 # registers move, so that a driver's other sinks, a whole subtree where the driver is not a leaf, keep
-# their arrival. One later than the mean plus the window at either corner moves up to its driver's
-# input net where that brings it inside at both corners. On the seventh
+# their arrival. One later than the mean plus the window at SS moves up to its driver's input net where
+# that brings it inside at both corners. On the seventh
 # pass's top the input registers u_ingress/pin_data came 88 to 109 ps early at SS, behind a clock gate
 # with one buffer level fewer than its neighbours'. On the fifth round, judged at the slow corner alone,
 # the scan chain head u_readback/vec_sums[423] stood 34.2 ps after the mean there and 55.6 ps after it
@@ -503,8 +503,11 @@ proc port_registers_in_window {window} {
         dict lappend early [$inst getName] [list [sta::sta_to_db_pin $pin] $off_slow $off_fast]
         continue
       }
-      # A late one moves up to its driver's input net where the driver's own delay brings it inside at
-      # both corners; the others are left to the step that hangs late flops on a nearby leaf.
+      # A late one at SS moves up to its driver's input net where the driver's own delay brings it
+      # inside at both corners. One late at FF alone stays: such a register sits behind a long clock
+      # wire, and moved up it hangs on the longer net above (on the eighth round u_readback/vec_sums[423]
+      # then read 131 ps of clock slew at TT and the read-back registers came 93 ps after the mean at FF).
+      if {$off_slow <= $window} continue
       set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
       set gain [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
       set gain_fast [expr {[get_property $driver arrival_min_rise] - [get_property $input arrival_min_rise]}]
