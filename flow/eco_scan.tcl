@@ -787,6 +787,10 @@ if {[info exists ::env(ECO_SPEF)]} {
     report_worst_slack -max
     report_worst_slack -min
   }
+  if {[info exists ::env(ECO_SHIFT_LATE_PS)] && $::env(ECO_SHIFT_LATE_PS) ne ""} {
+    source $::env(MPE_FLOW_DIR)/clock_shift.tcl
+    subtree_shift $::env(ECO_SHIFT_LATE_PS) $::env(ECO_SHIFT_EARLY_PS) $::env(ECO_SHIFT_ROUNDS)
+  }
   set flop_bound [expr {[info exists ::env(ECO_FLOP_LATE_PS)] ? $::env(ECO_FLOP_LATE_PS) : ""}]
   set port_window [expr {[info exists ::env(ECO_PORT_WINDOW_PS)] ? $::env(ECO_PORT_WINDOW_PS) : ""}]
   if {$flop_bound ne "" || $port_window ne ""} {

@@ -92,11 +92,12 @@ $(TILE_ECO2)/6_final.gds: $(TILE_ECO)/6_final.gds $(abspath flow/eco_scan.tcl) $
 # The third argument adds settings of a round: eco5 was run with the trunks' data threshold at the stage's
 # slew limit (288 ps). eco7 and eco8 start from eco5 with the threshold at 300 ps, which takes the three
 # nets left over the slew limit there (334 to 355 ps in the session, the next at 288 ps): eco7 without the
-# late flops step, eco8 with it.
+# late flops step, eco8 with it; eco9 with the clock subtree steps as well (clock trunks and the subtree
+# shift).
 define TILE_ROUND
 TILE_$(1) := $(FLOW_WORK)/results/asap7/mpe_tile/$(1)
 flow-tile-$(1): $$(TILE_$(1))/6_final.gds
-$$(TILE_$(1))/6_final.gds: $(FLOW_WORK)/results/asap7/mpe_tile/$(2)/6_final.gds $(abspath flow/eco_scan.tcl) $(abspath flow/routed_load.tcl) $(abspath flow/clock_delay.tcl) $(abspath flow/clock_balance.tcl) $(abspath flow/trunk.tcl)
+$$(TILE_$(1))/6_final.gds: $(FLOW_WORK)/results/asap7/mpe_tile/$(2)/6_final.gds $(abspath flow/eco_scan.tcl) $(abspath flow/routed_load.tcl) $(abspath flow/clock_delay.tcl) $(abspath flow/clock_balance.tcl) $(abspath flow/clock_shift.tcl) $(abspath flow/trunk.tcl)
 	$$(call ECO_STEPS,$(TILE_CONFIG),$(FLOW_WORK)/results/asap7/mpe_tile/$(2),$$(TILE_$(1)),ECO_SPEF=$(FLOW_WORK)/results/asap7/mpe_tile/$(2)/6_final.spef AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$$(AGG_VARIANT) $(3))
 .PHONY: flow-tile-$(1)
 endef
@@ -105,7 +106,8 @@ $(eval $(call TILE_ROUND,eco4,eco3))
 $(eval $(call TILE_ROUND,eco5,eco4,ECO_TRUNK_SLEW_PS=288))
 $(eval $(call TILE_ROUND,eco6,eco5))
 $(eval $(call TILE_ROUND,eco7,eco5,ECO_TRUNK_SLEW_PS=300 ECO_FLOP_LATE_PS=))
-$(eval $(call TILE_ROUND,eco8,eco5,ECO_TRUNK_SLEW_PS=300))
+$(eval $(call TILE_ROUND,eco8,eco5,ECO_TRUNK_SLEW_PS=300 ECO_TRUNK_CLOCK_WIRE_PS= ECO_SHIFT_LATE_PS=))
+$(eval $(call TILE_ROUND,eco9,eco5,ECO_TRUNK_SLEW_PS=300))
 
 # GRID STAGES
 # The ECO stage's supply grid alone on a routed level (ECO_GRID_ONLY), as variant grid: no signal net

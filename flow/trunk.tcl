@@ -20,10 +20,22 @@
 # that the stage's driver steps see its real slew: the fifth round's clock trunk to u_egress/out_valid
 # read 61.9 ps at TT where its estimate on M7 had been under 60 ps. Returns a dict of net name to its
 # worst slew.
+# With ECO_TRUNK_CLOCK_WIRE_PS, a clock net whose wire to one of its sinks takes longer than that at SS
+# is slow too where every top flop below it comes no earlier than the top flops' mean less
+# ECO_TRUNK_CLOCK_EARLY_PS and the latest more than ECO_TRUNK_CLOCK_LATE_PS after it: the late subtrees
+# come earlier and the early ones stay. On the fifth round's top, such wires of 20 to 69 ps on eleven
+# clock nets above the register block's and the read-back registers' late leaves took the latest top
+# flop from 571 to 526 ps in the session with M7's resistance (placement estimates); all seventeen
+# clock nets with over 30 ps of wire took the earliest from 407 to 368 ps as well.
 proc trunk_slow_nets {} {
   set block [ord::get_db_block]
   set min_span [expr {round($::env(ECO_TRUNK_MIN_UM) * [$block getDbUnitsPerMicron])}]
   set slow [dict create]
+  set clock_wire [expr {[info exists ::env(ECO_TRUNK_CLOCK_WIRE_PS)] && $::env(ECO_TRUNK_CLOCK_WIRE_PS) ne ""}]
+  if {$clock_wire} {
+    source $::env(MPE_FLOW_DIR)/clock_shift.tcl
+    set offsets [clock_net_offsets [clock_leaf_offsets [top_flop_mean]]]
+  }
   foreach net [get_nets -hierarchical *] {
     set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] ni {SIGNAL CLOCK}} continue
@@ -36,6 +48,24 @@ proc trunk_slow_nets {} {
       if {$clock && ![get_property $sink is_register_clock]} continue
       set slew [get_property $sink slew_max_rise]
       if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+    }
+    if {$worst <= $limit && $clock && $clock_wire && [dict exists $offsets $name]} {
+      # The wire delay to the latest sink, against a subtree late enough.
+      lassign [dict get $offsets $name] low high
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] == 1 && $low >= -$::env(ECO_TRUNK_CLOCK_EARLY_PS) && $high > $::env(ECO_TRUNK_CLOCK_LATE_PS)} {
+        set start [get_property $driver arrival_max_rise]
+        set wire 0.0
+        foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+          set arrival [get_property $sink arrival_max_rise]
+          if {[string is double -strict $arrival]} { set wire [expr {max($wire, $arrival - $start)}] }
+        }
+        if {$wire > $::env(ECO_TRUNK_CLOCK_WIRE_PS)} {
+          set worst $wire
+          set limit $::env(ECO_TRUNK_CLOCK_WIRE_PS)
+          puts [format "ECO: %s, clock wire of %.1f ps above flops at %+.1f to %+.1f ps" $name $wire $low $high]
+        }
+      }
     }
     if {$worst <= $limit} continue
     set macro 0
