@@ -90,10 +90,11 @@ $(TILE_ECO2)/6_final.gds: $(TILE_ECO)/6_final.gds $(abspath flow/eco_scan.tcl) $
 # ahead of its repairs: eco3 on eco2, eco4 on eco3, eco5 on eco4, the first with the slow nets routed
 # over the partitions and the SRAM clock pins on their budget, and eco6 on eco5 (stopped in its route).
 # The third argument adds settings of a round: eco5 was run with the trunks' data threshold at the stage's
-# slew limit (288 ps). eco7 and eco8 start from eco5 with the threshold at 300 ps, which takes the three
-# nets left over the slew limit there (334 to 355 ps in the session, the next at 288 ps): eco7 without the
-# late flops step, eco8 with it; eco9 with the clock subtree steps as well (clock trunks and the subtree
-# shift).
+# slew limit (288 ps). eco8 and eco9 start from eco5 with the threshold at 300 ps, which takes the three
+# nets left over the slew limit there (334 to 355 ps in the session, the next at 288 ps): eco8 with the
+# late flops step and the port window at both corners, eco9 with the clock subtree steps as well (clock
+# trunks and the subtree shift). Both ran with a port step that also moved registers late at FF alone up
+# their tree, which the stage no longer does.
 define TILE_ROUND
 TILE_$(1) := $(FLOW_WORK)/results/asap7/mpe_tile/$(1)
 flow-tile-$(1): $$(TILE_$(1))/6_final.gds
@@ -105,7 +106,6 @@ $(eval $(call TILE_ROUND,eco3,eco2))
 $(eval $(call TILE_ROUND,eco4,eco3))
 $(eval $(call TILE_ROUND,eco5,eco4,ECO_TRUNK_SLEW_PS=288))
 $(eval $(call TILE_ROUND,eco6,eco5))
-$(eval $(call TILE_ROUND,eco7,eco5,ECO_TRUNK_SLEW_PS=300 ECO_FLOP_LATE_PS=))
 $(eval $(call TILE_ROUND,eco8,eco5,ECO_TRUNK_SLEW_PS=300 ECO_TRUNK_CLOCK_WIRE_PS= ECO_SHIFT_LATE_PS=))
 $(eval $(call TILE_ROUND,eco9,eco5,ECO_TRUNK_SLEW_PS=300))
 

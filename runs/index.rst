@@ -517,6 +517,44 @@ level's utilization (cells and macros over the core).
      - not converged
      - not counted
      - `ninth-pass.rst`
+   * - tenth pass, mpe_tile, late leaves up
+     - mpe_tile
+     - commit fe59803
+     - ECO stage on eco5 with the top's late leaves moved up their tree, stopped in its session (the SRAM
+       clock pins on the nets above came about 60 ps later); not routed
+     - +26.88 (session)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - none
+     - `tenth-pass.rst`
+   * - tenth pass, mpe_tile, variant eco8
+     - mpe_tile
+     - commit fe59803
+     - ECO stage of commit 7f97a57 on eco5 (port window at both corners, late flops onto nearby leaves,
+       partition hold derate, trunk threshold 300 ps), 7 threads, about 1 h 15 min to GDS; read whole by
+       signoff run (SIGNOFF FAIL, 27 passed: slack, clocks, electrical) and by the clock checks and flat
+       timing
+     - +29.8
+     - 0
+     - -9.2 (FF, 12 endpoints)
+     - none
+     - clean
+     - 117 new cells
+     - `tenth-pass.rst`
+   * - tenth pass, mpe_tile, variant eco9
+     - mpe_tile
+     - commit fe59803
+     - ECO stage of commit 779d66c on eco5 (eco8's steps with ten clock trunks and the register block's
+       subtree shifted by two delay buffers, 42 delay cells), 7 threads
+     - +15.24 (session)
+     - not read
+     - +10.03 (session)
+     - none
+     - 3 markers after 45 passes (router), not converged
+     - 260 new cells
+     - `tenth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

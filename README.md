@@ -58,6 +58,11 @@ the upper partitions, are routed over them on M6 and M7 along guides that the st
 eco4, three-cell trunk guides) is the hand-off variant, read whole by `signoff run` and by every own
 check.
 
+The tenth pass (`runs/tenth-pass.rst`) ran two more rounds on eco5 for the top's clock (commits 7f97a57
+and 779d66c): eco8, with the port window judged at both corners and late flops hung on nearby leaves,
+read whole by `signoff run` (SIGNOFF FAIL), and eco9, with clock trunks over the partitions and the
+register block's subtree shifted earlier, read by the own clock checks. Neither replaces eco5.
+
 The SRAM views are abstract and typical-only, so every figure that rests on them is an estimate.
 
 | target (from the specification) | limit | measured | where it comes from |
@@ -81,7 +86,7 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 | DRC, LVS, routing | clean | top eco5 (ninth pass) and eco2 (eighth pass) clean (DRC deck of 258 rules); both levels clean on their grid and eco variants (DRC on sampled windows: 42 of 208 and 205 of 1,024) | sign-off `drc`, `lvs`, `routing` |
 | slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top eco5 (ninth pass) 355 ps on 3 pins at SS, clock slew 58.2 ps at TT, passes; eco4 762 ps on 38 pins, clock slew 73.6 ps; top eco2 (eighth pass) 686 ps on 48 pins at SS, clock slew 113.2 ps on one pin (`u_egress/out_valid`); top base (seventh pass) 670 ps on 118 pins at SS, clock slew 38.8 ps; top eco2 (sixth pass) 703 ps on 61 pins at SS (eco 757 ps on 80, grid 825 ps on 116) | sign-off `electrical`, `clocks` |
 | scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile (variant eco5, ninth pass; eco4 and eco2 too) | `make scan-shift` |
-| mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit, the partition's two undecided | sign-off `mutants`; `make formal-mutants` |
+| mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit; the partition's two argued, not proved, to change no output of the tile (`runs/tenth-pass.rst`) | sign-off `mutants`; `make formal-mutants` |
 | coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
 | four-state run after reset | no unknown control output | pass | `make xcheck` |
 
@@ -197,7 +202,8 @@ Other targets:
                         stage first mends the clock tree (detours, port registers, partition and SRAM
                         clock pins), routes slow nets over the partitions on M6 and M7 (trunks), and
                         routes the level along the old guides; make flow-tile-eco3 to flow-tile-eco6 run
-                        the further rounds, each on the one before (eco5 is the hand-off variant)
+                        the further rounds, each on the one before (eco5 is the hand-off variant), and
+                        flow-tile-eco8 and flow-tile-eco9 two more on eco5
     make flow-tile-balance, make flow-tile-balanced   the top's clock leaves balanced on the routed
                         parasitics of its first ECO round (variant balance, not routed), then the ECO
                         stage on it (variant balanced); not part of make signoff
