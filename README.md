@@ -135,24 +135,29 @@ Closed:
 
 Open, largest first:
 
-- Top clock skew over the flat tile: 156.1 ps at SS and 115.2 ps at FF against 100 ps. The top's own
-  flops spread from 381 to 537 ps at SS behind their clock gates; the latest are the register block's
-  gated leaves. The clock balance stage did not converge on eco4 (one level of those leaves' buffer
-  chains is 66 to 95 ps), so it needs delay chains behind the leaves it moves up.
-- Top data slew: 3 pins over 320 ps at SS, worst 355 ps, on nets that the ECO stage's fifth round did
-  not take as trunks (under its threshold on eco4's extraction, which now stands at 240 ps). A sixth
-  round with that threshold (33 more trunks) did not converge in its detailed route (135 to 150
-  markers after 26 passes) and was stopped; its markers were not read.
-- Top port skew at FF: 55.60 ps against 55.55 ps on `u_readback/vec_sums[423]`; the stage's port step
-  judges the slow corner alone.
-- Flat hold at FF in shift: -1.58 ps on 8 endpoints from `u_agg3/rb_data` into the read-back
-  registers, where sign-off, with the partition by its views, reads +5.7 ps.
-- The partition's two surviving mutants (3 and 109): undecided, no killing test.
+- Top clock skew over the flat tile: 156.1 ps at SS and 115.2 ps at FF against 100 ps (eco5). The top's
+  own flops spread from 381 to 537 ps at SS; the latest are the register block's leaves behind long clock
+  wires that the global router took round the partitions. In a session on eco5, clock trunks over the
+  partitions above the late subtrees and the register block's subtree shifted by two of the tree
+  builder's delay buffers took the top's flops from 406.8 to 571.4 ps to 406.8 to 489.9 ps (placement
+  estimates, about 80 ps of flat skew); the round that carries them (eco9) did not finish its route
+  (3 markers, the pattern of a trunk's pin stack, not read).
+- Top data slew: 3 pins over 320 ps at SS, worst 355 ps (eco5). Trunked in eco8, those nets passed, but
+  the whole route left two other nets at 413 and 348 ps.
+- Top port skew at FF: 55.60 ps against 55.55 ps on `u_readback/vec_sums[423]`, a scan chain head behind
+  a long clock wire (eco5). eco8 passed it (41.5 ps) by moving the register up its tree, which broke the
+  clock slew (131 ps); the stage no longer does that.
+- Flat hold at FF in shift: -1.58 ps on 8 endpoints from `u_agg3/rb_data` (eco5); on eco8, with the read-back
+  registers captured 93 ps after the mean at FF, -16.0 ps flat and -9.2 ps at sign-off.
+- Trunk routing: rounds with more trunks (eco6, 33; eco9, 13) leave shorts at the trunks' pin stacks
+  (one per layer M2 to M5) that the detailed router does not clear; their markers have not been read.
+- The partition's two surviving mutants (3 and 109): argued from the specification to change no output of
+  the tile, with simulation evidence, but not proved and with no killing test (`runs/tenth-pass.rst`).
 - `make signoff` from a clean checkout with the top's ECO rounds passing: not yet run whole.
 
-Next: judge the port window at every corner, find why the sixth round's route stalls before taking the
-three slow nets as trunks, keep more hold margin on the paths from the partitions' read-back outputs,
-and give the balance stage delay chains behind the leaves it moves up.
+Next: read the trunk pin stack markers (a round with a pass limit), route eco9's clock steps clean, then
+mend the last slew and port misses on the routed database in a scripted ECO that does not route the
+level whole.
 
 ## Layout of the repository
 
