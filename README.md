@@ -72,10 +72,10 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
 | setup and hold, routed partition, every corner and mode, 5% OCV | no negative slack | eco2: setup +11.0 ps (SS), hold +4.6 ps (FF), both modes; SIGNOFF PASS (fifth and seventh passes) | sign-off `slack`, partition |
-| setup and hold, routed top, every corner and mode | no negative slack | eco5 (ninth pass): setup +26.9 ps (SS), hold +5.7 ps (FF, shift), +6.0 ps (FF, func), every item passes; eco4: setup +27.4 ps, hold +0.3 ps; eco2 (eighth pass): setup +24.4 ps (SS), hold +5.2 ps (FF, shift), +5.4 ps (FF, func), every item passes; base (seventh pass): setup +23.2 ps, hold -23.1 ps (FF, func, 93 endpoints); eco2 (sixth pass): setup -74.9 ps (114 endpoints), hold -65.9 ps (SS, shift), -55.2 ps (FF, func, 199 endpoints); eco: setup -20.7 ps, hold -105.4 ps (FF, 352); grid: setup +25.4 ps, hold -48.2 ps (FF, 188) | sign-off `slack`, top |
-| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | eco5 (ninth pass): setup +15.87 ps, hold +0.25 ps (FF, func), -1.58 ps (FF, shift, 8 endpoints, from `u_agg3/rb_data`); eco4: every session passes (hold +0.34 ps at FF); eco2 (eighth pass): setup +14.62 ps, hold -1.07 ps (FF, func, 4 endpoints), -2.87 ps (FF, shift, 18); base (seventh pass): setup +23.24 ps, hold -15.67 ps (FF, func, 179 endpoints), -17.49 ps (FF, shift); eco2 (sixth pass): setup -74.92 ps; hold -65.89 ps (SS, shift), -55.16 ps (FF, func, 199 endpoints); grid: setup +25.37 ps, hold -44.09 ps (FF) | `make flat-timing` |
-| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | eco5 (ninth pass): 571.4 ps; 156.1 ps (SS), 115.2 ps (FF); every partition pin, partition bank and SRAM pin within its budget (register file 3 1.6 and 11.3 ps late at SS); eco4: 571.1 ps; 155.6 ps (SS); register file 3 47.6 ps early; eco2 (eighth pass): 570.9 ps; 158.1 ps (SS), 116.9 ps (FF); partition pins 32.7 ps late, banks 40 to 54 ps late, register file 3 48.5 ps early (SS); base (seventh pass): 565.2 ps; 203.3 ps (SS), 150.2 ps (FF); partition banks 41 to 55 ps late, register file 3 45.8 ps early; eco2 (sixth pass): 644.9 ps (SS, 72 pins over); 233.3 ps (SS), 172.3 ps (FF); two partition pins 33 ps early, register files 0 to 2 up to 81.2 ps late; grid: 578.3 ps, 172.1 ps (SS) | `make clock-checks` |
-| port skew at port registers | 55.55 ps | eco5 (ninth pass): 34.2 and 49.4 ps at SS and TT, 55.60 ps at FF (one register 0.05 ps over); eco4: 32.1, 47.3 and 53.5 ps, passes; eco2 (eighth pass): 34.5, 48.0 and 54.3 ps at SS, TT and FF, passes; base (seventh pass): 104.9 ps (SS); eco2 (sixth pass): 110.4 ps (SS); balanced: 91.0 ps; eco: 130.6 ps; grid: 99.5 ps | sign-off `clocks`, top |
+| setup and hold, routed top, every corner and mode | no negative slack | eco5 (ninth pass): setup +26.9 ps (SS), hold +5.7 ps (FF, shift), +6.0 ps (FF, func), every item passes; eco8 (tenth pass): setup +29.8 ps, hold -9.2 ps (FF, 12 endpoints); eco4: setup +27.4 ps, hold +0.3 ps; eco2 (eighth pass): setup +24.4 ps (SS), hold +5.2 ps (FF, shift), +5.4 ps (FF, func), every item passes; base (seventh pass): setup +23.2 ps, hold -23.1 ps (FF, func, 93 endpoints); eco2 (sixth pass): setup -74.9 ps (114 endpoints), hold -65.9 ps (SS, shift), -55.2 ps (FF, func, 199 endpoints); eco: setup -20.7 ps, hold -105.4 ps (FF, 352); grid: setup +25.4 ps, hold -48.2 ps (FF, 188) | sign-off `slack`, top |
+| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | eco8 (tenth pass): setup +15.86 ps, hold -14.17 ps (FF, func), -15.99 ps (FF, shift), 12 endpoints from `u_agg3/rb_data`; eco5 (ninth pass): setup +15.87 ps, hold +0.25 ps (FF, func), -1.58 ps (FF, shift, 8 endpoints, from `u_agg3/rb_data`); eco4: every session passes (hold +0.34 ps at FF); eco2 (eighth pass): setup +14.62 ps, hold -1.07 ps (FF, func, 4 endpoints), -2.87 ps (FF, shift, 18); base (seventh pass): setup +23.24 ps, hold -15.67 ps (FF, func, 179 endpoints), -17.49 ps (FF, shift); eco2 (sixth pass): setup -74.92 ps; hold -65.89 ps (SS, shift), -55.16 ps (FF, func, 199 endpoints); grid: setup +25.37 ps, hold -44.09 ps (FF) | `make flat-timing` |
+| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | eco8 (tenth pass): 571.9 ps; 154.6 ps (SS), 116.7 ps (FF); weight RAM clock pin 32.2 ps late; eco5 (ninth pass): 571.4 ps; 156.1 ps (SS), 115.2 ps (FF); every partition pin, partition bank and SRAM pin within its budget (register file 3 1.6 and 11.3 ps late at SS); eco4: 571.1 ps; 155.6 ps (SS); register file 3 47.6 ps early; eco2 (eighth pass): 570.9 ps; 158.1 ps (SS), 116.9 ps (FF); partition pins 32.7 ps late, banks 40 to 54 ps late, register file 3 48.5 ps early (SS); base (seventh pass): 565.2 ps; 203.3 ps (SS), 150.2 ps (FF); partition banks 41 to 55 ps late, register file 3 45.8 ps early; eco2 (sixth pass): 644.9 ps (SS, 72 pins over); 233.3 ps (SS), 172.3 ps (FF); two partition pins 33 ps early, register files 0 to 2 up to 81.2 ps late; grid: 578.3 ps, 172.1 ps (SS) | `make clock-checks` |
+| port skew at port registers | 55.55 ps | eco8 (tenth pass): 41.5 ps, passes; eco5 (ninth pass): 34.2 and 49.4 ps at SS and TT, 55.60 ps at FF (one register 0.05 ps over); eco4: 32.1, 47.3 and 53.5 ps, passes; eco2 (eighth pass): 34.5, 48.0 and 54.3 ps at SS, TT and FF, passes; base (seventh pass): 104.9 ps (SS); eco2 (sixth pass): 110.4 ps (SS); balanced: 91.0 ps; eco: 130.6 ps; grid: 99.5 ps | sign-off `clocks`, top |
 | partition utilization | 52% | 53.7% (eco2) | `make check-layout-agg` |
 | tile outline | square | 316.832 x 316.832 um | `doc/plan.rst`, Floorplan; `make check-layout-tile` |
 | static IR drop | 0.8% partition, 2.2% top | partition passes; top eco5 (ninth pass): 1.99% (VSS), 1.93% (VDD), passes; eco2 (eighth pass) and eco: 1.99% (VSS), 1.93% (VDD), passes; grid with the same bump plan: 2.63% and 2.62%; estimates | sign-off `ir` |
@@ -84,7 +84,7 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 | SLVT share | at most 25% | 0% at both levels | `make check-layout-agg`, `make check-layout-tile` |
 | reserved M6 tracks | one in three free | partition: no wire on them | `make check-layout-agg` |
 | DRC, LVS, routing | clean | top eco5 (ninth pass) and eco2 (eighth pass) clean (DRC deck of 258 rules); both levels clean on their grid and eco variants (DRC on sampled windows: 42 of 208 and 205 of 1,024) | sign-off `drc`, `lvs`, `routing` |
-| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top eco5 (ninth pass) 355 ps on 3 pins at SS, clock slew 58.2 ps at TT, passes; eco4 762 ps on 38 pins, clock slew 73.6 ps; top eco2 (eighth pass) 686 ps on 48 pins at SS, clock slew 113.2 ps on one pin (`u_egress/out_valid`); top base (seventh pass) 670 ps on 118 pins at SS, clock slew 38.8 ps; top eco2 (sixth pass) 703 ps on 61 pins at SS (eco 757 ps on 80, grid 825 ps on 116) | sign-off `electrical`, `clocks` |
+| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top eco8 (tenth pass) 413 ps on 3 pins at SS, clock slew 131.4 ps on one pin; top eco5 (ninth pass) 355 ps on 3 pins at SS, clock slew 58.2 ps at TT, passes; eco4 762 ps on 38 pins, clock slew 73.6 ps; top eco2 (eighth pass) 686 ps on 48 pins at SS, clock slew 113.2 ps on one pin (`u_egress/out_valid`); top base (seventh pass) 670 ps on 118 pins at SS, clock slew 38.8 ps; top eco2 (sixth pass) 703 ps on 61 pins at SS (eco 757 ps on 80, grid 825 ps on 116) | sign-off `electrical`, `clocks` |
 | scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile (variant eco5, ninth pass; eco4 and eco2 too) | `make scan-shift` |
 | mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit; the partition's two argued, not proved, to change no output of the tile (`runs/tenth-pass.rst`) | sign-off `mutants`; `make formal-mutants` |
 | coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
