@@ -547,12 +547,13 @@ level's utilization (cells and macros over the core).
      - mpe_tile
      - commit fe59803
      - ECO stage of commit 779d66c on eco5 (eco8's steps with ten clock trunks and the register block's
-       subtree shifted by two delay buffers, 42 delay cells), 7 threads
-     - +15.24 (session)
-     - not read
-     - +10.03 (session)
+       subtree shifted by two delay buffers, 42 delay cells), 7 threads, about 4 h 50 min to GDS; flat
+       timing and clock checks (skew 108.9 ps at SS)
+     - +12.44 (flat)
+     - 0
+     - -11.23 (flat, FF, shift, 12 endpoints)
      - none
-     - 3 markers after 45 passes (router), not converged
+     - 3 markers (router): one clock trunk's M6 spine over u_agg0
      - 260 new cells
      - `tenth-pass.rst`
 

@@ -109,9 +109,39 @@ The ninth round
 
 ``make flow-tile-eco9`` (7 threads) took ten clock trunks and three data trunks, took out
 ``delaybuf_48_clk`` and ``delaybuf_47_clk`` and added 42 delay cells; after the repairs the session read
-setup +15.24 ps and hold +10.03 ps. Its detailed route fell to 7 markers by the 12th pass (one short on
-each of M2 to M5, two on M6 and one M6 spacing: the pattern of a trunk's pin stack) and to 3 by the
-30th, where it stayed.
+setup +15.24 ps and hold +10.03 ps. Its detailed route fell to 7 markers by the 12th pass and to 3 by
+the 30th, where it stayed to the last pass (about 4 h 50 min to GDS). The markers (``eco_drc.rpt``)::
+
+    violation type: Short
+        srcs: inst:u_agg0 net:clknet_1_0_0_clk_regs
+        bbox = (52.4050, 251.3920) - (152.4480, 251.4240) on Layer M6
+    violation type: Short
+        srcs: net:VDD net:clknet_1_0_0_clk_regs
+    violation type: Metal Spacing
+        srcs: net:VSS net:clknet_1_0_0_clk_regs
+
+All three are the M6 spine of one clock trunk, drawn along its driver's row at y = 251.4 um from x = 52
+to 152 um, which runs over ``u_agg0`` (the partitions block M1 to M6) and along its supply straps. The
+comb takes the driver's row to lie in the north strip or the middle channel; this driver's row crosses
+the upper-left partition, so the spine belongs on M7 there or in the strip.
+
+Read by the own checks with its three markers (``TILE_VARIANT=eco9``), the clock steps worked as the
+session trial said, short of the target:
+
+=================================== ============= ============================ ============================
+figure (own checks)                 limit         eco5 (ninth pass)            eco9
+=================================== ============= ============================ ============================
+top flops at SS (flat)                            381.0 to 537.1 ps            371.8 to 480.7 ps
+skew, SS / FF                       100 ps        156.1 / 115.2 ps             108.9 / 116.3 ps
+insertion, SS                       595 ps        571.4 ps                     514.0 ps
+partition, bank and SRAM pins       30 ps         all within                   all within
+flat setup, SS                      0             +15.87 ps                    +12.44 ps
+flat hold, FF func / shift          0             +0.25 / -1.58 ps             -9.42 / -11.23 ps (12)
+=================================== ============= ============================ ============================
+
+Skew at FF did not fall: the trunks and the shift were sized at SS, where wire and cell delay scale
+differently. The flat hold misses are again the read-back registers, which eco9's port step moved up
+their tree like eco8's. Sign-off was not run on eco9.
 
 Mutant survivors of the partition
 ---------------------------------

@@ -140,8 +140,8 @@ Open, largest first:
   wires that the global router took round the partitions. In a session on eco5, clock trunks over the
   partitions above the late subtrees and the register block's subtree shifted by two of the tree
   builder's delay buffers took the top's flops from 406.8 to 571.4 ps to 406.8 to 489.9 ps (placement
-  estimates, about 80 ps of flat skew); the round that carries them (eco9) did not finish its route
-  (3 markers, the pattern of a trunk's pin stack, not read).
+  estimates). The round that carries them (eco9) reads 108.9 ps at SS and 116.3 ps at FF in the clock
+  checks, insertion 514.0 ps, but ended its route with 3 markers and flat hold -11.2 ps at FF.
 - Top data slew: 3 pins over 320 ps at SS, worst 355 ps (eco5). Trunked in eco8, those nets passed, but
   the whole route left two other nets at 413 and 348 ps.
 - Top port skew at FF: 55.60 ps against 55.55 ps on `u_readback/vec_sums[423]`, a scan chain head behind
@@ -149,13 +149,15 @@ Open, largest first:
   clock slew (131 ps); the stage no longer does that.
 - Flat hold at FF in shift: -1.58 ps on 8 endpoints from `u_agg3/rb_data` (eco5); on eco8, with the read-back
   registers captured 93 ps after the mean at FF, -16.0 ps flat and -9.2 ps at sign-off.
-- Trunk routing: rounds with more trunks (eco6, 33; eco9, 13) leave shorts at the trunks' pin stacks
-  (one per layer M2 to M5) that the detailed router does not clear; their markers have not been read.
+- Trunk routing: eco9's three markers are one clock trunk's M6 spine, drawn along its driver's row over
+  `u_agg0` and its supply straps; the comb takes the driver's row to lie outside the partitions. eco6's
+  markers (33 more data trunks) were not read.
 - The partition's two surviving mutants (3 and 109): argued from the specification to change no output of
   the tile, with simulation evidence, but not proved and with no killing test (`runs/tenth-pass.rst`).
 - `make signoff` from a clean checkout with the top's ECO rounds passing: not yet run whole.
 
-Next: read the trunk pin stack markers (a round with a pass limit), route eco9's clock steps clean, then
+Next: keep a trunk's spine off the partitions (on M7 where the driver's row crosses one), size the clock
+steps at both corners, route eco9's clock steps clean, then
 mend the last slew and port misses on the routed database in a scripted ECO that does not route the
 level whole.
 
