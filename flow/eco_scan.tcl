@@ -771,6 +771,22 @@ proc partition_pins_on_budget {} {
   }
 }
 
+# MARKERS OF THE INPUT
+# With ECO_FROM_DRC, the nets named in the input's last route report (its markers) are routed again: a
+# trunk along a comb drawn anew, any other net from the incremental global route.
+set ::marker_nets {}
+if {[info exists ::env(ECO_FROM_DRC)] && $::env(ECO_FROM_DRC) ne ""} {
+  set channel [open $::env(ECO_FROM_DRC)]
+  set report [read $channel]
+  close $channel
+  set markers [regexp -all {violation type:} $report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    if {$name ni {VDD VSS} && $name ni $::marker_nets} { lappend ::marker_nets $name }
+  }
+  if {$markers && ![llength $::marker_nets]} { error "ECO: $markers markers in $::env(ECO_FROM_DRC) name no signal net" }
+  puts "ECO: $markers markers in the input's route on [llength $::marker_nets] signal nets: $::marker_nets"
+}
+
 # TIMING REPAIR
 # With ECO_SPEF (the top), setup and hold are repaired first, on the routed database's extracted
 # parasitics and the cell policy of the flow. Hold may use the HB delay cells here, which the flow bars:
@@ -786,6 +802,19 @@ if {[info exists ::env(ECO_SPEF)]} {
   if {$trunks} {
     set ::trunk_nets [trunk_slow_nets]
     puts "ECO: [dict size $::trunk_nets] slow nets get trunks over the partitions"
+    # A trunk that the input's route left markers on is drawn again (flow/trunk.tcl keeps its spine
+    # off the partitions).
+    foreach name $::marker_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [dict exists $::trunk_nets $name]} continue
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] eq "M7"} {
+          dict set ::trunk_nets $name 0.0
+          puts "ECO: trunk net $name has markers in the input's route, drawn again"
+          break
+        }
+      }
+    }
     eco_refresh
     report_worst_slack -max
     report_worst_slack -min
@@ -846,6 +875,11 @@ if {[info exists ::env(ECO_SPEF)]} {
 source $::env(MPE_FLOW_DIR)/scan_control.tcl
 set touched [buffer_scan_outputs]
 repair_scan_enable $::env(ECO_FROM)/6_final.sdc
+foreach name $::marker_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "ECO: net $name of the input's markers is gone" }
+  if {![dict exists $::trunk_nets $name]} { lappend touched $net }
+}
 
 # PLACE AND ROUTE THE NEW CELLS
 set new_cells 0
@@ -906,6 +940,22 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $pin_changes nets are new or have other pins"
+# Each trunk net along its comb (flow/trunk.tcl), in place of its guides and wires.
+proc draw_trunks {} {
+  if {![dict size $::trunk_nets]} return
+  set block [ord::get_db_block]
+  trunk_grid
+  set combs 0
+  foreach name [dict keys $::trunk_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "ECO: trunk net $name is gone after the repairs"
+      continue
+    }
+    if {[trunk_comb $net]} { incr combs } else { puts "ECO: trunk net $name has its pins in one cell" }
+  }
+  puts "ECO: $combs nets routed along trunks over the partitions"
+}
 if {$whole} {
   # WHOLE ROUTE
   global_route -end_incremental
@@ -955,19 +1005,7 @@ if {$whole} {
       error "ECO: [llength $unguided] nets have no guides to keep, first [lrange $unguided 0 4]"
     }
     puts "ECO: every net keeps its guides, no new global route"
-    if {[dict size $::trunk_nets]} {
-      trunk_grid
-      set combs 0
-      foreach name [dict keys $::trunk_nets] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          puts "ECO: trunk net $name is gone after the repairs"
-          continue
-        }
-        if {[trunk_comb $net]} { incr combs } else { puts "ECO: trunk net $name has its pins in one cell" }
-      }
-      puts "ECO: $combs nets routed along trunks over the partitions"
-    }
+    draw_trunks
   } else {
     if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} { source $::env(FASTROUTE_TCL) }
     if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
@@ -993,6 +1031,8 @@ if {$whole} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
+  # Trunks take their combs in place of the incremental global route's guides and lose their wires.
+  draw_trunks
 
   # GUIDES FOR THE NETS TO ROUTE ONLY
   # The router keeps the wires of a net that has them and routes its first three passes around them, but

@@ -20,13 +20,16 @@
 # that the stage's driver steps see its real slew: the fifth round's clock trunk to u_egress/out_valid
 # read 61.9 ps at TT where its estimate on M7 had been under 60 ps. Returns a dict of net name to its
 # worst slew.
-# With ECO_TRUNK_CLOCK_WIRE_PS, a clock net whose wire to one of its sinks takes longer than that at SS
-# is slow too where every top flop below it comes no earlier than the top flops' mean less
-# ECO_TRUNK_CLOCK_EARLY_PS and the latest more than ECO_TRUNK_CLOCK_LATE_PS after it: the late subtrees
-# come earlier and the early ones stay. On the fifth round's top, such wires of 20 to 69 ps on eleven
-# clock nets above the register block's and the read-back registers' late leaves took the latest top
-# flop from 571 to 526 ps in the session with M7's resistance (placement estimates); all seventeen
-# clock nets with over 30 ps of wire took the earliest from 407 to 368 ps as well.
+# With ECO_TRUNK_CLOCK_WIRE_PS, a clock net is slow too where its wire to a late branch takes longer than
+# that at SS (trunk_clock_wire below): the late subtrees come earlier and the early ones stay. On the
+# fifth round's top, such wires of 20 to 69 ps on eleven clock nets above the register block's and the
+# read-back registers' late leaves took the latest top flop from 571 to 526 ps in the session with M7's
+# resistance (placement estimates); all seventeen clock nets with over 30 ps of wire took the earliest
+# from 407 to 368 ps as well. Each sink is judged by its own branch: on the ninth round's top the
+# read-back gate's two middle-channel feeds (44 and 64 ps of wire, flops up to +54 ps at SS) also fed
+# its north subtree over 8 ps of wire, whose earliest leaf (-47 ps) kept the whole net off under a rule
+# that took the net's flops together, and these registers were the flat tile's latest at both corners
+# (skew 108.9 ps at SS, 116.3 ps at FF).
 proc trunk_slow_nets {} {
   set block [ord::get_db_block]
   set min_span [expr {round($::env(ECO_TRUNK_MIN_UM) * [$block getDbUnitsPerMicron])}]
@@ -34,7 +37,8 @@ proc trunk_slow_nets {} {
   set clock_wire [expr {[info exists ::env(ECO_TRUNK_CLOCK_WIRE_PS)] && $::env(ECO_TRUNK_CLOCK_WIRE_PS) ne ""}]
   if {$clock_wire} {
     source $::env(MPE_FLOW_DIR)/clock_shift.tcl
-    set offsets [clock_net_offsets [clock_leaf_offsets [top_flop_mean]]]
+    set mean [top_flop_mean]
+    set offsets [clock_net_offsets [clock_leaf_offsets $mean]]
   }
   foreach net [get_nets -hierarchical *] {
     set db_net [sta::sta_to_db_net $net]
@@ -50,21 +54,11 @@ proc trunk_slow_nets {} {
       if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
     }
     if {$worst <= $limit && $clock && $clock_wire && [dict exists $offsets $name]} {
-      # The wire delay to the latest sink, against a subtree late enough.
-      lassign [dict get $offsets $name] low high
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {[llength $driver] == 1 && $low >= -$::env(ECO_TRUNK_CLOCK_EARLY_PS) && $high > $::env(ECO_TRUNK_CLOCK_LATE_PS)} {
-        set start [get_property $driver arrival_max_rise]
-        set wire 0.0
-        foreach sink [get_pins -of_objects $net -filter "direction == input"] {
-          set arrival [get_property $sink arrival_max_rise]
-          if {[string is double -strict $arrival]} { set wire [expr {max($wire, $arrival - $start)}] }
-        }
-        if {$wire > $::env(ECO_TRUNK_CLOCK_WIRE_PS)} {
-          set worst $wire
-          set limit $::env(ECO_TRUNK_CLOCK_WIRE_PS)
-          puts [format "ECO: %s, clock wire of %.1f ps above flops at %+.1f to %+.1f ps" $name $wire $low $high]
-        }
+      set wire [trunk_clock_wire $net $offsets $mean]
+      if {$wire ne ""} {
+        set worst [lindex $wire 0]
+        set limit $::env(ECO_TRUNK_CLOCK_WIRE_PS)
+        puts [format "ECO: %s, clock wire of %.1f ps above flops at %+.1f to %+.1f ps" $name {*}$wire]
       }
     }
     if {$worst <= $limit} continue
@@ -101,6 +95,49 @@ proc trunk_slow_nets {} {
     dict set slow $name $worst
   }
   return $slow
+}
+
+# The slowest wire of a clock net to a late branch, with that branch's earliest and latest flop against
+# the mean, or "" where the net is no clock trunk. A branch is a sink's flops: those below a buffer or
+# gate, or the register itself. A late branch lies behind over ECO_TRUNK_CLOCK_WIRE_PS of wire, with its
+# latest flop more than ECO_TRUNK_CLOCK_LATE_PS after the mean. The trunk is taken to save half of each
+# wire over half that bound, so no branch that it speeds may then have a flop more than
+# ECO_TRUNK_CLOCK_EARLY_PS before the mean, and a branch without top flops (partitions, SRAMs) must lie
+# behind a shorter wire.
+proc trunk_clock_wire {net offsets mean} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} { return "" }
+  set start [get_property $driver arrival_max_rise]
+  set bound $::env(ECO_TRUNK_CLOCK_WIRE_PS)
+  set best ""
+  foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+    set arrival [get_property $sink arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set wire [expr {$arrival - $start}]
+    set gain [expr {$wire > $bound / 2.0 ? $wire / 2.0 : 0.0}]
+    set branch ""
+    if {[get_property $sink is_register_clock]} {
+      if {[get_property [get_cells -of_objects $sink] ref_name] ni {mpe_agg fakeregfile_128x64 fakeram7_128x64}} {
+        set branch [list [expr {$arrival - $mean}] [expr {$arrival - $mean}]]
+      }
+    } else {
+      set output [get_pins -quiet -of_objects [get_cells -of_objects $sink] -filter "direction == output"]
+      if {[llength $output] == 1} {
+        set below [[sta::sta_to_db_pin $output] getNet]
+        if {$below ne "NULL" && [dict exists $offsets [$below getName]]} { set branch [dict get $offsets [$below getName]] }
+      }
+    }
+    if {$branch eq ""} {
+      if {$gain > 0} { return "" }
+      continue
+    }
+    lassign $branch low high
+    if {$gain > 0 && $low - $gain < -$::env(ECO_TRUNK_CLOCK_EARLY_PS)} { return "" }
+    if {$wire > $bound && $high > $::env(ECO_TRUNK_CLOCK_LATE_PS) && ($best eq "" || $wire > [lindex $best 0])} {
+      set best [list $wire $low $high]
+    }
+  }
+  return $best
 }
 
 # GLOBAL ROUTE CELLS
@@ -176,17 +213,52 @@ proc trunk_comb {net} {
   set columns [lmap cell $cells {lindex $cell 0}]
   set low [expr {[tcl::mathfunc::min {*}$columns] - 1}]
   set high [expr {[tcl::mathfunc::max {*}$columns] + 1}]
-  trunk_guide $net 6 6 [trunk_box $low $high [expr {$dy - 1}] [expr {$dy + 1}]]
+  # The spine lies in the driver's row where that row is clear of the partitions over the comb's width,
+  # else in the nearest clear row, reached from the driver's stack up M7 in its column.
+  set spine [trunk_spine_row $low $high $dy]
+  if {$spine != $dy} {
+    set down [expr {$spine < $dy ? -1 : 1}]
+    trunk_guide $net 6 7 [trunk_box [expr {$dx - 1}] [expr {$dx + 1}] [expr {$dy - 1}] [expr {$dy + 1}]]
+    trunk_guide $net 7 7 [trunk_box [expr {$dx - 1}] [expr {$dx + 1}] [expr {$dy - $down}] [expr {$spine + $down}]]
+    trunk_guide $net 6 7 [trunk_box [expr {$dx - 1}] [expr {$dx + 1}] [expr {$spine - 1}] [expr {$spine + 1}]]
+    puts "ECO: trunk net [$net getName], spine moved from row $dy to row $spine, clear of the partitions"
+  }
+  trunk_guide $net 6 6 [trunk_box $low $high [expr {$spine - 1}] [expr {$spine + 1}]]
   foreach cell $cells {
     if {$cell eq $driver} continue
     lassign $cell sx sy
     set left [expr {$sx - 1}]
     set right [expr {$sx + 1}]
-    trunk_guide $net 6 7 [trunk_box $left $right [expr {$dy - 1}] [expr {$dy + 1}]]
-    set down [expr {$sy < $dy ? -1 : 1}]
-    trunk_guide $net 7 7 [trunk_box $left $right [expr {$dy - $down}] [expr {$sy + $down}]]
+    trunk_guide $net 6 7 [trunk_box $left $right [expr {$spine - 1}] [expr {$spine + 1}]]
+    set down [expr {$sy < $spine ? -1 : 1}]
+    trunk_guide $net 7 7 [trunk_box $left $right [expr {$spine - $down}] [expr {$sy + $down}]]
     trunk_guide $net 6 7 [trunk_box $left $right [expr {$sy - 1}] [expr {$sy + 1}]]
     trunk_pin_stack $net $sx $sy
   }
   return 1
+}
+
+# The row nearest to ROW whose spine from column LOW to HIGH, three cells tall, overlaps no partition:
+# the partitions take M1 to M6, and the ninth round's one spine drawn over u_agg0 (its driver stood in
+# the centre channel beside it) ended that round's route with 3 markers against the partition and its
+# M6 supply straps.
+proc trunk_spine_row {low high row} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "mpe_agg"} { lappend boxes [$inst getBBox] }
+  }
+  set rows [expr {[llength $::trunk_gy] - 1}]
+  for {set step 0} {$step < $rows} {incr step} {
+    foreach candidate [list [expr {$row - $step}] [expr {$row + $step}]] {
+      if {$candidate < 1 || $candidate > $rows - 2} continue
+      set spine [trunk_box $low $high [expr {$candidate - 1}] [expr {$candidate + 1}]]
+      set clear 1
+      foreach box $boxes {
+        if {[$spine xMin] < [$box xMax] && [$spine xMax] > [$box xMin] &&
+            [$spine yMin] < [$box yMax] && [$spine yMax] > [$box yMin]} { set clear 0; break }
+      }
+      if {$clear} { return $candidate }
+    }
+  }
+  error "ECO: no row clear of the partitions for a trunk spine from column $low to $high"
 }

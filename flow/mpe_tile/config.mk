@@ -137,15 +137,16 @@ export ECO_FLOP_EARLY_PS = 50
 export ECO_FLOP_RADIUS_UM = 50
 export ECO_FLOP_PER_LEAF = 4
 # Clock subtrees (see flow/clock_shift.tcl and flow/trunk.tcl): a clock net with over 20 ps of wire at SS
-# above flops that all lie after the top flops' mean less 25 ps, the latest more than 30 ps after it, is
-# routed over the partitions on M7; then a subtree whose latest flop lies more than 38 ps after the mean
+# to a branch whose latest flop lies more than 30 ps after the top flops' mean is routed over the
+# partitions on M7, where no branch then has a flop more than 50 ps before the mean (half of each wire
+# over 10 ps taken as saved); then a subtree whose latest flop lies more than 38 ps after the mean
 # loses the last delay buffer above it, and its leaves pushed more than 50 ps before the mean get delay
 # cells back, two rounds at most. On the fifth round's top (placement estimates on M7 for the trunks)
 # these took the top flops from 406.8 to 571.4 ps in the session to 406.8 to 489.9 ps: ten clock trunks,
 # two delay buffers of the register block's chain and 42 delay cells, for setup -2.3 ps on one endpoint
 # and hold -34.6 ps on eight before the repairs.
 export ECO_TRUNK_CLOCK_WIRE_PS = 20
-export ECO_TRUNK_CLOCK_EARLY_PS = 25
+export ECO_TRUNK_CLOCK_EARLY_PS = 50
 export ECO_TRUNK_CLOCK_LATE_PS = 30
 export ECO_SHIFT_LATE_PS = 38
 export ECO_SHIFT_EARLY_PS = 50
