@@ -13,7 +13,7 @@ help:
 	@echo "make flow-agg-place, make flow-tile-place   each level through placement"
 	@echo "make signoff   every level to GDS from a clean checkout, the sign-off command and the own checks"
 	@echo "make handoff   the hand-off views of both levels in build/handoff"
-	@echo "make formal-mutants   proofs that five surviving mutants change no output"
+	@echo "make formal-mutants   proofs that seven surviving mutants change no output"
 
 include model/model.mk
 include tb/bench.mk

@@ -4,17 +4,28 @@
 # show that the partition reads it only there: lane sums only for an edge in P6 (agg_contract.sv),
 # and done pulses that do not depend on the edge data (agg_data_independence.sv). The count
 # memory's falling-edge write is proved at the macro (count_ram_miter.sv) and at the count unit
-# (count_miter.sv), whose rule on pops the ingress obeys (count_contract.sv).
+# (count_miter.sv), whose rule on pops the ingress obeys (count_contract.sv). In the partition, a
+# pinned entry 7 is harmless while the entry stays free (buffer_miter.sv), and it stays free when
+# read-backs never come in consecutive cycles (agg_entry_contract.sv), which the top's read-back
+# unit obeys (readback_contract.sv). A bank enabled for idle reads returns the original's data in
+# the cycle after each read of the original (bank_miter.sv), and the partition reads bank data
+# only then (agg_bank_contract.sv). The entry proof also takes the round rule of the partition
+# ports, and the bank proof the round and read-back rules (Interface, Partition ports and Requests
+# that meet). The message model checks these rules, but no proof here does.
 FORMAL_PROOF := tests/formal/mutant_proof.sh
 FORMAL_MUTANTS := tests/cases/mutant_s1_high_sum_up_hold.patch tests/cases/mutant_s1_low_sum_enable.patch \
 	tests/cases/mutant_p4_product_load.patch tests/cases/mutant_written_flag.patch \
-	tests/cases/mutant_count_write_clock.patch
+	tests/cases/mutant_count_write_clock.patch tests/cases/mutant_entry_pin.patch \
+	tests/cases/mutant_bank_enable.patch
 
 formal-mutants:
 	@failed=0; \
 	$(FORMAL_PROOF) contract || failed=1; \
 	$(FORMAL_PROOF) independence || failed=1; \
 	$(FORMAL_PROOF) count_contract || failed=1; \
+	$(FORMAL_PROOF) readback_contract || failed=1; \
+	$(FORMAL_PROOF) entry_contract || failed=1; \
+	$(FORMAL_PROOF) bank_contract || failed=1; \
 	for patch in $(FORMAL_MUTANTS); do \
 	  $(FORMAL_PROOF) $$patch || failed=1; \
 	done; \
@@ -28,6 +39,11 @@ formal-mutants-bad:
 	$(FORMAL_PROOF) tests/cases/mutant_s1_high_sum_up_load_bad.patch; [ $$? -eq 1 ] || failed=1; \
 	$(FORMAL_PROOF) tests/cases/mutant_written_flag_bad.patch; [ $$? -eq 1 ] || failed=1; \
 	$(FORMAL_PROOF) tests/cases/mutant_count_read_clock_bad.patch; [ $$? -eq 1 ] || failed=1; \
+	$(FORMAL_PROOF) readback_contract tests/cases/readback_contract_launch_bad.patch; [ $$? -eq 1 ] || failed=1; \
+	$(FORMAL_PROOF) entry_contract tests/cases/entry_contract_no_wait_bad.patch; [ $$? -eq 1 ] || failed=1; \
+	$(FORMAL_PROOF) bank_contract tests/cases/bank_contract_operand_after_wait_bad.patch; [ $$? -eq 1 ] || failed=1; \
+	$(FORMAL_PROOF) tests/cases/mutant_entry_pin_bad.patch; [ $$? -eq 1 ] || failed=1; \
+	$(FORMAL_PROOF) tests/cases/mutant_bank_edge_read_bad.patch; [ $$? -eq 1 ] || failed=1; \
 	exit $$failed
 
 .PHONY: formal-mutants formal-mutants-bad

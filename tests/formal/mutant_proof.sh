@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tests/formal/mutant_proof.sh PATCH | contract [PATCH] | independence [PATCH] | count_contract
+#   | entry_contract [PATCH] | bank_contract [PATCH] | readback_contract [PATCH]
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -84,8 +85,25 @@ AGG_FILES="mpe_pkg.sv mpe_bf16_mul.sv mpe_bf16_round.sv mpe_fp32_add.sv mpe_bank
   mpe_agg_readback.sv mpe_agg_tags.sv macros/fakeram_256x128.sv"
 REGFILE=$ROOT/rtl/macros/fakeregfile_128x64.sv
 
-if [ "$CASE" = contract ] || [ "$CASE" = independence ]; then
-  TOP=$([ "$CASE" = contract ] && echo agg_contract || echo agg_data_independence)
+case $CASE in
+  contract)
+    TOP=agg_contract
+    ;;
+  independence)
+    TOP=agg_data_independence
+    ;;
+  entry_contract)
+    TOP=agg_entry_contract
+    ;;
+  bank_contract)
+    TOP=agg_bank_contract
+    ;;
+  *)
+    TOP=""
+    ;;
+esac
+
+if [ -n "$TOP" ]; then
   mkdir -p "$WORK/design/rtl/macros"
   for file in $AGG_FILES; do
     cp "$ROOT/rtl/$file" "$WORK/design/rtl/$file"
@@ -97,9 +115,12 @@ if [ "$CASE" = contract ] || [ "$CASE" = independence ]; then
   for file in $AGG_FILES; do
     SOURCES="$SOURCES $WORK/design/rtl/$file"
   done
-  ENGINE=$([ "$CASE" = contract ] && echo "abc pdr" || echo "smtbmc yices")
   # An edge reaches edge_done nine cycles after reset, so the base case must look that far.
+  ENGINE="smtbmc yices"
   DEPTH=12
+  if [ "$CASE" = contract ]; then
+    ENGINE="abc pdr"
+  fi
   prove $TOP "$SOURCES $ROOT/tests/formal/$TOP.sv"
   exit $VERDICT
 fi
@@ -111,6 +132,21 @@ if [ "$CASE" = count_contract ]; then
   REMOVE="a:src=*mpe_ingress.sv*"
   prove count_contract "$ROOT/rtl/mpe_pkg.sv $ROOT/rtl/mpe_ingress.sv $ROOT/rtl/mpe_count.sv \
     $ROOT/rtl/mpe_count_ram.sv $ROOT/tests/formal/count_contract.sv"
+  exit $VERDICT
+fi
+
+if [ "$CASE" = readback_contract ]; then
+  # The two units' own checks on their inputs are dropped, so that the proof covers any input.
+  mkdir -p "$WORK/design/rtl"
+  cp "$ROOT/rtl/mpe_ready_queue.sv" "$ROOT/rtl/mpe_readback.sv" "$WORK/design/rtl/"
+  if [ -n "$CHANGE" ]; then
+    apply_patch "$WORK/design" "$CHANGE"
+  fi
+  REMOVE="a:src=*mpe_ready_queue.sv* a:src=*mpe_readback.sv*"
+  # A node needs five cycles from reset to its request, so the base case must look past that.
+  DEPTH=8
+  prove readback_contract "$ROOT/rtl/mpe_pkg.sv $WORK/design/rtl/mpe_ready_queue.sv \
+    $WORK/design/rtl/mpe_readback.sv $ROOT/tests/formal/readback_contract.sv"
   exit $VERDICT
 fi
 
@@ -129,6 +165,19 @@ case $(grep -m1 '^+++ ' "$ROOT/$CASE") in
     REMOVE="a:src=*mpe_ready_queue.sv*"
     ENGINE="abc pdr"
     ;;
+  *mpe_agg_arbiter.sv*)
+    TOPS=bank_miter
+    COPIED="mpe_agg_arbiter.sv"
+    SHARED="mpe_bank_ram.sv macros/fakeram_256x128.sv"
+    PRELOAD="read_verilog -formal $ROOT/tests/formal/solver_cells.v"
+    DEPTH=3
+    ;;
+  *mpe_agg_tags.sv*)
+    TOPS=buffer_miter
+    COPIED="mpe_agg_tags.sv"
+    SHARED="mpe_agg_buffer.sv"
+    DEPTH=3
+    ;;
   *)
     TOPS=lane_miter
     COPIED="mpe_bf16_mul.sv mpe_fp32_add.sv mpe_agg_lane.sv"
@@ -142,7 +191,7 @@ for file in $COPIED; do
 done
 apply_patch "$WORK/mutant" "$CASE"
 for file in $COPIED; do
-  sed -i -E "s/\\b(mpe_bf16_mul|mpe_fp32_add|mpe_agg_lane|mpe_ready_queue|mpe_count|mpe_count_ram)\\b/\\1_mutant/g" "$WORK/mutant/rtl/$file"
+  sed -i -E "s/\\b(mpe_bf16_mul|mpe_fp32_add|mpe_agg_lane|mpe_ready_queue|mpe_count|mpe_count_ram|mpe_agg_arbiter|mpe_agg_tags)\\b/\\1_mutant/g" "$WORK/mutant/rtl/$file"
 done
 SOURCES=""
 for file in $SHARED; do
