@@ -1040,6 +1040,43 @@ if {$whole} {
   # route: the third pass's partition ECO was routed as a whole (6,034 markers after the first pass, 2 h
   # 25 min). A net that keeps its wires loses its guides here; they are kept aside for a net whose wires
   # a later retry removes.
+  # A net whose guides on M1 to M3 cross a new or re-mastered cell, or the cell next to it, is routed again
+  # as well. Its kept wires over the cell left the tenth round's incremental route stalled at about 3,200
+  # markers, most of them M1 and M2 spacing, since the router can neither move them nor route past them.
+  set step [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+  set crowded [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    for {set row [expr {[$box yMin] / $step - 1}]} {$row <= [$box yMax] / $step + 1} {incr row} {
+      for {set column [expr {[$box xMin] / $step - 1}]} {$column <= [$box xMax] / $step + 1} {incr column} {
+        dict lappend crowded $row $column
+      }
+    }
+  }
+  dict for {row columns} $crowded { dict set crowded $row [lsort -integer -unique $columns] }
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set hit 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2 M3}} continue
+      set box [$guide getBox]
+      set low [expr {[$box xMin] / $step}]
+      set high [expr {([$box xMax] - 1) / $step}]
+      for {set row [expr {[$box yMin] / $step}]} {$row <= ([$box yMax] - 1) / $step} {incr row} {
+        if {![dict exists $crowded $row]} continue
+        set columns [dict get $crowded $row]
+        set index [lsearch -integer -bisect $columns $high]
+        if {$index >= 0 && [lindex $columns $index] >= $low} { set hit 1; break }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      incr crossing
+    }
+  }
+  puts "ECO: $crossing more nets cross a new or re-mastered cell and are routed again"
   set ::kept_guides [dict create]
   set cleared 0
   foreach net [$block getNets] {
@@ -1057,14 +1094,17 @@ if {$whole} {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} { incr to_route }
   }
   puts "ECO: $cleared nets keep their wires, $to_route nets to route"
+  # Access points again for every cell, since new and resized cells change their neighbours'.
+  pin_access
 }
 
 # DETAILED ROUTE
-# Should a pin still be left without an access point (DRT-1231), its net loses its wires and the router
-# runs again, at most five times.
+# Should a pin still be left without an access point (DRT-1231), the signal nets of its cell lose their
+# wires and the router runs again, at most eight times. On the tenth round such pins were scan inputs and
+# enables of unchanged flops, a different one in each attempt, each met in the router's third pass.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} break
-  if {$attempt >= 5 || ![string match *DRT-1231* $message]} { error $message }
+  if {$attempt >= 8 || ![string match *DRT-1231* $message]} { error $message }
   # The pin's name is only in the log.
   set channel [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
@@ -1074,13 +1114,19 @@ for {set attempt 1} {1} {incr attempt} {
   set split [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
   if {$inst eq "NULL"} { error "ECO: no instance for pin $pin_name: $message" }
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  puts "ECO: $pin_name has no access point, [$net getName] routed again (attempt $attempt)"
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  if {![llength [$net getGuides]] && [dict exists $::kept_guides [$net getName]]} {
-    foreach guide [dict get $::kept_guides [$net getName]] {
-      lassign $guide layer via_layer box congested
-      odb::dbGuide_create $net $layer $via_layer $box $congested
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets $net }
+  }
+  puts "ECO: $pin_name has no access point, [llength $nets] nets of its cell routed again (attempt $attempt)"
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {![llength [$net getGuides]] && [dict exists $::kept_guides [$net getName]]} {
+      foreach guide [dict get $::kept_guides [$net getName]] {
+        lassign $guide layer via_layer box congested
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+      }
     }
   }
 }

@@ -111,6 +111,7 @@ $(eval $(call TILE_ROUND,eco9,eco5,ECO_TRUNK_SLEW_PS=300))
 # eco10 mends eco9 on its routed database: only the nets that its edits touch, its new trunks and the
 # nets of eco9's route markers are routed (ECO_ROUTE_WHOLE=0 on the grid as it is), since each whole
 # route moved other nets over the slew limit and eco9's took 4 h 50 min.
+$(eval $(call TILE_ROUND,eco10c,eco9,ECO_TRUNK_SLEW_PS=300 ECO_ROUTE_WHOLE=0 ECO_PDN_REBUILD=0 ECO_FROM_DRC=$(FLOW_WORK)/reports/asap7/mpe_tile/eco9/eco_drc.rpt))
 $(eval $(call TILE_ROUND,eco10,eco9,ECO_TRUNK_SLEW_PS=300 ECO_ROUTE_WHOLE=0 ECO_PDN_REBUILD=0 ECO_FROM_DRC=$(FLOW_WORK)/reports/asap7/mpe_tile/eco9/eco_drc.rpt))
 
 # GRID STAGES

@@ -214,8 +214,9 @@ proc trunk_comb {net} {
   set low [expr {[tcl::mathfunc::min {*}$columns] - 1}]
   set high [expr {[tcl::mathfunc::max {*}$columns] + 1}]
   # The spine lies in the driver's row where that row is clear of the partitions over the comb's width,
-  # else in the nearest clear row, reached from the driver's stack up M7 in its column.
-  set spine [trunk_spine_row $low $high $dy]
+  # else in the clear row with the least M7 to the driver and the sinks, reached from the driver's stack
+  # up M7 in its column.
+  set spine [trunk_spine_row $low $high $dy [lmap cell $cells {lindex $cell 1}]]
   if {$spine != $dy} {
     set down [expr {$spine < $dy ? -1 : 1}]
     trunk_guide $net 6 7 [trunk_box [expr {$dx - 1}] [expr {$dx + 1}] [expr {$dy - 1}] [expr {$dy + 1}]]
@@ -238,27 +239,31 @@ proc trunk_comb {net} {
   return 1
 }
 
-# The row nearest to ROW whose spine from column LOW to HIGH, three cells tall, overlaps no partition:
-# the partitions take M1 to M6, and the ninth round's one spine drawn over u_agg0 (its driver stood in
-# the centre channel beside it) ended that round's route with 3 markers against the partition and its
-# M6 supply straps.
-proc trunk_spine_row {low high row} {
+# The row for a spine from column LOW to HIGH, three cells tall, that overlaps no partition: ROW itself
+# where it is clear, else the clear row with the least vertical run to ROW and to each of SINK_ROWS. The
+# partitions take M1 to M6, and the ninth round's one spine drawn over u_agg0 (its driver stood in the
+# centre channel beside it) ended that round's route with 3 markers against the partition and its M6
+# supply straps.
+proc trunk_spine_row {low high row sink_rows} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "mpe_agg"} { lappend boxes [$inst getBBox] }
   }
   set rows [expr {[llength $::trunk_gy] - 1}]
-  for {set step 0} {$step < $rows} {incr step} {
-    foreach candidate [list [expr {$row - $step}] [expr {$row + $step}]] {
-      if {$candidate < 1 || $candidate > $rows - 2} continue
-      set spine [trunk_box $low $high [expr {$candidate - 1}] [expr {$candidate + 1}]]
-      set clear 1
-      foreach box $boxes {
-        if {[$spine xMin] < [$box xMax] && [$spine xMax] > [$box xMin] &&
-            [$spine yMin] < [$box yMax] && [$spine yMax] > [$box yMin]} { set clear 0; break }
-      }
-      if {$clear} { return $candidate }
+  set best ""
+  for {set candidate 1} {$candidate <= $rows - 2} {incr candidate} {
+    set spine [trunk_box $low $high [expr {$candidate - 1}] [expr {$candidate + 1}]]
+    set clear 1
+    foreach box $boxes {
+      if {[$spine xMin] < [$box xMax] && [$spine xMax] > [$box xMin] &&
+          [$spine yMin] < [$box yMax] && [$spine yMax] > [$box yMin]} { set clear 0; break }
     }
+    if {!$clear} continue
+    if {$candidate == $row} { return $row }
+    set cost [expr {abs($candidate - $row)}]
+    foreach sink_row $sink_rows { incr cost [expr {abs($candidate - $sink_row)}] }
+    if {$best eq "" || $cost < $best_cost} { lassign [list $candidate $cost] best best_cost }
   }
-  error "ECO: no row clear of the partitions for a trunk spine from column $low to $high"
+  if {$best eq ""} { error "ECO: no row clear of the partitions for a trunk spine from column $low to $high" }
+  return $best
 }
