@@ -108,11 +108,11 @@ $(eval $(call TILE_ROUND,eco5,eco4,ECO_TRUNK_SLEW_PS=288))
 $(eval $(call TILE_ROUND,eco6,eco5))
 $(eval $(call TILE_ROUND,eco8,eco5,ECO_TRUNK_SLEW_PS=300 ECO_TRUNK_CLOCK_WIRE_PS= ECO_SHIFT_LATE_PS=))
 $(eval $(call TILE_ROUND,eco9,eco5,ECO_TRUNK_SLEW_PS=300))
-# eco10 mends eco9 on its routed database: only the nets that its edits touch, its new trunks and the
-# nets of eco9's route markers are routed (ECO_ROUTE_WHOLE=0 on the grid as it is), since each whole
-# route moved other nets over the slew limit and eco9's took 4 h 50 min.
+# eco10c mends eco9 on its routed database: only the nets that its edits touch or that cross its new
+# cells, its new trunks and the nets of eco9's route markers are routed (ECO_ROUTE_WHOLE=0 on the grid as
+# it is), since each whole route moved other nets over the slew limit and eco9's took 4 h 50 min. The
+# same round with the stage of commit 86d85f6 (eco10, rule dropped) stalled in its route.
 $(eval $(call TILE_ROUND,eco10c,eco9,ECO_TRUNK_SLEW_PS=300 ECO_ROUTE_WHOLE=0 ECO_PDN_REBUILD=0 ECO_FROM_DRC=$(FLOW_WORK)/reports/asap7/mpe_tile/eco9/eco_drc.rpt))
-$(eval $(call TILE_ROUND,eco10,eco9,ECO_TRUNK_SLEW_PS=300 ECO_ROUTE_WHOLE=0 ECO_PDN_REBUILD=0 ECO_FROM_DRC=$(FLOW_WORK)/reports/asap7/mpe_tile/eco9/eco_drc.rpt))
 
 # GRID STAGES
 # The ECO stage's supply grid alone on a routed level (ECO_GRID_ONLY), as variant grid: no signal net
