@@ -556,6 +556,43 @@ level's utilization (cells and macros over the core).
      - 3 markers (router): one clock trunk's M6 spine over u_agg0
      - 260 new cells
      - `tenth-pass.rst`
+   * - eleventh pass, mpe_tile, variant eco9 read by sign-off
+     - mpe_tile
+     - commit fe59803
+     - signoff run --only parasitics,slack,electrical,clocks on eco9 (no sign-off): hold, clock slew 153.1
+       ps and data slew 0.413 ns fail, port skew passes (40.9 ps at FF)
+     - +12.4
+     - 0
+     - -4.4 (FF, shift, 10 endpoints)
+     - none
+     - not read
+     - 260 new cells
+     - `eleventh-pass.rst`
+   * - eleventh pass, mpe_tile, variant eco10
+     - mpe_tile
+     - commit fe59803
+     - ECO stage of commit 86d85f6 on eco9's routed database, routing only the changed nets (1,107), 8
+       threads; detailed route stopped three times on a scan pin without access point, then held at 3,231
+       to 3,157 markers from its third to its seventh pass and was stopped, no database
+     - +14.08 (session)
+     - not read
+     - +10.00 (session)
+     - none
+     - not converged
+     - 128 new or re-mastered cells
+     - `eleventh-pass.rst`
+   * - eleventh pass, mpe_tile, variant eco10c
+     - mpe_tile
+     - commit fe59803
+     - ECO stage of commit fa2d4e2 on eco9 (nets crossing the new cells routed too, 3,629 nets), 12
+       threads; detailed route stopped on the same scan pins as eco10, STATE_AT_LANDING
+     - +14.08 (session)
+     - not read
+     - +10.00 (session)
+     - none
+     - not converged
+     - 128 new or re-mastered cells
+     - `eleventh-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

@@ -63,6 +63,12 @@ and 779d66c): eco8, with the port window judged at both corners and late flops h
 read whole by `signoff run` (SIGNOFF FAIL), and eco9, with clock trunks over the partitions and the
 register block's subtree shifted earlier, read by the own clock checks. Neither replaces eco5.
 
+The eleventh pass (`runs/eleventh-pass.rst`) read eco9 by sign-off's slack, electrical and clocks, found
+the read-back registers' clock feeds behind the flat tile's skew, and tried to mend eco9 on its routed
+database, routing only the nets that the ECO stage changes (commits 86d85f6 to fa2d4e2). Neither of its
+two rounds (eco10, eco10c) routed clean, so it left no new layout. The partition's two surviving mutants
+were proved under the rules of its ports.
+
 The SRAM views are abstract and typical-only, so every figure that rests on them is an estimate.
 
 | target (from the specification) | limit | measured | where it comes from |
@@ -86,7 +92,7 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 | DRC, LVS, routing | clean | top eco5 (ninth pass) and eco2 (eighth pass) clean (DRC deck of 258 rules); both levels clean on their grid and eco variants (DRC on sampled windows: 42 of 208 and 205 of 1,024) | sign-off `drc`, `lvs`, `routing` |
 | slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top eco8 (tenth pass) 413 ps on 3 pins at SS, clock slew 131.4 ps on one pin; top eco5 (ninth pass) 355 ps on 3 pins at SS, clock slew 58.2 ps at TT, passes; eco4 762 ps on 38 pins, clock slew 73.6 ps; top eco2 (eighth pass) 686 ps on 48 pins at SS, clock slew 113.2 ps on one pin (`u_egress/out_valid`); top base (seventh pass) 670 ps on 118 pins at SS, clock slew 38.8 ps; top eco2 (sixth pass) 703 ps on 61 pins at SS (eco 757 ps on 80, grid 825 ps on 116) | sign-off `electrical`, `clocks` |
 | scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile (variant eco5, ninth pass; eco4 and eco2 too) | `make scan-shift` |
-| mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit; the partition's two argued, not proved, to change no output of the tile (`runs/tenth-pass.rst`) | sign-off `mutants`; `make formal-mutants` |
+| mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit; the partition's two proved to change no output of the partition under the rules of its ports, which are assumed there (`runs/eleventh-pass.rst`) | sign-off `mutants`; `make formal-mutants` |
 | coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
 | four-state run after reset | no unknown control output | pass | `make xcheck` |
 
@@ -96,7 +102,8 @@ Figures come from the seventh pass's build: the partition (variant eco2, rebuilt
 in the seventh pass, flow of commits 3056d49 to ea2261d) and the top's fifth ECO round (variant eco5,
 ninth pass: the ECO stage of commit 746621f with three-cell trunk guides, on the eighth pass's fourth
 round), read whole by `signoff run` and by every own check (`runs/ninth-pass.rst`). RTL frozen at
-fe59803.
+fe59803. The eleventh pass's figures (eco9 by sign-off, the rounds eco10 and eco10c, the partition's
+mutant proofs) come from commits 86d85f6 to fa2d4e2 and stand in `runs/eleventh-pass.rst`.
 
 The partition is signed off: `signoff run signoff/mpe_agg.toml` on its hand-off variant eco2 (the ECO
 stage's second round, `flow/variants.mk`) ended SIGNOFF PASS (setup +11.0 ps, hold +4.6 ps) in the
@@ -141,7 +148,10 @@ Open, largest first:
   partitions above the late subtrees and the register block's subtree shifted by two of the tree
   builder's delay buffers took the top's flops from 406.8 to 571.4 ps to 406.8 to 489.9 ps (placement
   estimates). The round that carries them (eco9) reads 108.9 ps at SS and 116.3 ps at FF in the clock
-  checks, insertion 514.0 ps, but ended its route with 3 markers and flat hold -11.2 ps at FF.
+  checks, insertion 514.0 ps, but ended its route with 3 markers and flat hold -11.2 ps at FF. On eco9
+  the latest flops are the read-back registers behind `u_readback/_0547_`, 30 ps clear of the rest at
+  FF, behind 44 to 64 ps of clock wire that the clock trunk rule left out; the rule now judges each
+  branch and takes them, but no round with it has been routed.
 - Top data slew: 3 pins over 320 ps at SS, worst 355 ps (eco5). Trunked in eco8, those nets passed, but
   the whole route left two other nets at 413 and 348 ps.
 - Top port skew at FF: 55.60 ps against 55.55 ps on `u_readback/vec_sums[423]`, a scan chain head behind
@@ -149,17 +159,18 @@ Open, largest first:
   clock slew (131 ps); the stage no longer does that.
 - Flat hold at FF in shift: -1.58 ps on 8 endpoints from `u_agg3/rb_data` (eco5); on eco8, with the read-back
   registers captured 93 ps after the mean at FF, -16.0 ps flat and -9.2 ps at sign-off.
-- Trunk routing: eco9's three markers are one clock trunk's M6 spine, drawn along its driver's row over
-  `u_agg0` and its supply straps; the comb takes the driver's row to lie outside the partitions. eco6's
-  markers (33 more data trunks) were not read.
-- The partition's two surviving mutants (3 and 109): argued from the specification to change no output of
-  the tile, with simulation evidence, but not proved and with no killing test (`runs/tenth-pass.rst`).
+- Routing the ECO rounds: a whole route moves other nets over the slew limit and took 4 h 50 min on eco9,
+  whose three markers were one trunk's M6 spine over `u_agg0` (spines now keep to rows clear of the
+  partitions, not yet routed). Routing only the changed nets on eco9's database (eco10, eco10c) did not
+  converge: the router stops on a scan pin of an unchanged flop without access point, a different one
+  each attempt, and held at about 3,200 markers in eco10. eco6's markers were not read.
+- The partition's two surviving mutants (3 and 109) are proved only under the round and read-back rules
+  of the partition ports, which the proofs assume; the top's spacing of read-backs is proved, the other
+  rules are checked by the message model alone (`runs/eleventh-pass.rst`).
 - `make signoff` from a clean checkout with the top's ECO rounds passing: not yet run whole.
 
-Next: keep a trunk's spine off the partitions (on M7 where the driver's row crosses one), size the clock
-steps at both corners, route eco9's clock steps clean, then
-mend the last slew and port misses on the routed database in a scripted ECO that does not route the
-level whole.
+Next: find why the incremental route loses the access points of unchanged scan pins (or route the
+next round whole with the per-branch clock trunks and the spine rule), then read it whole by sign-off.
 
 ## Layout of the repository
 
@@ -210,7 +221,8 @@ Other targets:
                         clock pins), routes slow nets over the partitions on M6 and M7 (trunks), and
                         routes the level along the old guides; make flow-tile-eco3 to flow-tile-eco6 run
                         the further rounds, each on the one before (eco5 is the hand-off variant), and
-                        flow-tile-eco8 and flow-tile-eco9 two more on eco5
+                        flow-tile-eco8 and flow-tile-eco9 two more on eco5; make flow-tile-eco10c mends
+                        eco9 on its routed database, routing only the nets that it changes
     make flow-tile-balance, make flow-tile-balanced   the top's clock leaves balanced on the routed
                         parasitics of its first ECO round (variant balance, not routed), then the ECO
                         stage on it (variant balanced); not part of make signoff
@@ -233,7 +245,8 @@ Own checks, each with a `-bad` target that passes only when the check fails on a
     make check-floorplan-agg, make check-floorplan-tile   floorplan, macro, supply and scan targets
     make scan-shift     a pattern through all 25 chains of the final tile netlist in Icarus
     make xcheck         four-state Icarus run: no control output unknown after reset
-    make formal-mutants proofs that the top's five surviving mutants change no output of their unit
+    make formal-mutants proofs that the top's five surviving mutants change no output of their unit, and
+                        that the partition's two change none of the partition under its port rules
                         (`tests/formal/`); make formal-mutants-bad shows each proof failing on a patch
                         that does change an output
     make flow-grid-bad  the grid stage's own check (nothing up to M7 added or moved) stops on a partition
