@@ -112,8 +112,9 @@ every signal net of its cell, up to eight attempts. Its first pass ended at 10,1
 second at 1,180 (eco10: 3,393 and 960), but the router stopped on the same scan pins in the same order,
 so these pins do not come from the kept wires over the new cells. The flops themselves are unchanged
 and had access points on eco9 (none missing there after ``pin_access``). Each attempt costs about 25
-minutes, and each started with more markers than the one before (10,189, 11,265 and 12,537). When the
-pass ended it was in its third attempt, with no database.
+minutes, and each started with more markers than the one before (10,189, 11,265 and 12,537). The third
+attempt also named a fourth pin (``u_ingress/entry[3][135]/D``) beside ``u_egress/out_data[23]/SI``.
+When the pass ended it was in its fourth attempt, with no database.
 
 Mutant survivors of the partition
 ---------------------------------

@@ -585,8 +585,8 @@ level's utilization (cells and macros over the core).
      - mpe_tile
      - commit fe59803
      - ECO stage of commit fa2d4e2 on eco9 (nets crossing the new cells routed too, 3,629 nets), 12
-       threads; detailed route stopped on the same scan pins as eco10 and was in its third attempt (12,537 markers
-       after its first pass) when the pass ended, no database
+       threads; detailed route stopped on the same scan pins as eco10 and was in its fourth attempt when the
+       pass ended, no database
      - +14.08 (session)
      - not read
      - +10.00 (session)
