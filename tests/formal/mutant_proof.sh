@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: tests/formal/mutant_proof.sh PATCH | contract [PATCH] | independence [PATCH] | count_contract
-#   | entry_contract [PATCH] | bank_contract [PATCH] | readback_contract [PATCH]
+#   | entry_contract [PATCH] | bank_contract [PATCH] | readback_contract [PATCH] | round_contract [PATCH]
+#   | edge_contract [PATCH]
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -147,6 +148,50 @@ if [ "$CASE" = readback_contract ]; then
   DEPTH=8
   prove readback_contract "$ROOT/rtl/mpe_pkg.sv $WORK/design/rtl/mpe_ready_queue.sv \
     $WORK/design/rtl/mpe_readback.sv $ROOT/tests/formal/readback_contract.sv"
+  exit $VERDICT
+fi
+
+if [ "$CASE" = round_contract ] || [ "$CASE" = edge_contract ]; then
+  # The units' own checks on their inputs are dropped, so that the proof covers any input.
+  FILES="mpe_ingress.sv mpe_count.sv mpe_count_ram.sv mpe_broadcast.sv"
+  if [ "$CASE" = round_contract ]; then
+    FILES="mpe_pkg.sv $FILES mpe_ready_queue.sv mpe_readback.sv"
+  else
+    FILES="$AGG_FILES $FILES"
+  fi
+  mkdir -p "$WORK/design/rtl/macros"
+  SOURCES=""
+  for file in $FILES; do
+    cp "$ROOT/rtl/$file" "$WORK/design/rtl/$file"
+    SOURCES="$SOURCES $WORK/design/rtl/$file"
+  done
+  if [ -n "$CHANGE" ]; then
+    apply_patch "$WORK/design" "$CHANGE"
+  fi
+  REMOVE="a:src=*mpe_ingress.sv* a:src=*mpe_broadcast.sv* a:src=*mpe_ready_queue.sv* a:src=*mpe_readback.sv*"
+  PRELOAD="read_verilog -sv -lib $REGFILE"
+  CUT="cutpoint -blackbox"
+  # Every cell of the partition outside its pins, input FIFO and stage control is cut.
+  if [ "$CASE" = edge_contract ]; then
+    for file in mpe_agg_buffer mpe_agg_tags mpe_agg_arbiter mpe_agg_readback mpe_agg_lane mpe_bf16_mul \
+        mpe_fp32_add mpe_bank_ram fakeram_256x128; do
+      CUT="$CUT
+cutpoint a:src=*/$file.sv* t:* %i"
+    done
+  fi
+  # Memories and flops are split into bits, so that the unread data bits drop out, and the
+  # solver takes bits far faster than arrays here.
+  CUT="$CUT
+memory_map
+simplemap t:*dff*
+splitcells
+opt_clean"
+  # A bad patch can show only after the count walk, so its base case looks 150 cycles deep.
+  DEPTH=2
+  if [ -n "$CHANGE" ]; then
+    DEPTH=150
+  fi
+  prove $CASE "$SOURCES $ROOT/tests/formal/$CASE.sv"
   exit $VERDICT
 fi
 

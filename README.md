@@ -92,7 +92,7 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 | DRC, LVS, routing | clean | top eco5 (ninth pass) and eco2 (eighth pass) clean (DRC deck of 258 rules); both levels clean on their grid and eco variants (DRC on sampled windows: 42 of 208 and 205 of 1,024) | sign-off `drc`, `lvs`, `routing` |
 | slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top eco8 (tenth pass) 413 ps on 3 pins at SS, clock slew 131.4 ps on one pin; top eco5 (ninth pass) 355 ps on 3 pins at SS, clock slew 58.2 ps at TT, passes; eco4 762 ps on 38 pins, clock slew 73.6 ps; top eco2 (eighth pass) 686 ps on 48 pins at SS, clock slew 113.2 ps on one pin (`u_egress/out_valid`); top base (seventh pass) 670 ps on 118 pins at SS, clock slew 38.8 ps; top eco2 (sixth pass) 703 ps on 61 pins at SS (eco 757 ps on 80, grid 825 ps on 116) | sign-off `electrical`, `clocks` |
 | scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile (variant eco5, ninth pass; eco4 and eco2 too) | `make scan-shift` |
-| mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit; the partition's two proved to change no output of the partition under the rules of its ports, which are assumed there (`runs/eleventh-pass.rst`) | sign-off `mutants`; `make formal-mutants` |
+| mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit; the partition's two proved to change no output of the partition under the rules of its ports, and those rules proved on the top units that drive the ports, with one joining step argued (`runs/twelfth-pass.rst`) | sign-off `mutants`; `make formal-mutants` |
 | coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
 | four-state run after reset | no unknown control output | pass | `make xcheck` |
 
@@ -246,9 +246,9 @@ Own checks, each with a `-bad` target that passes only when the check fails on a
     make scan-shift     a pattern through all 25 chains of the final tile netlist in Icarus
     make xcheck         four-state Icarus run: no control output unknown after reset
     make formal-mutants proofs that the top's five surviving mutants change no output of their unit, and
-                        that the partition's two change none of the partition under its port rules
-                        (`tests/formal/`); make formal-mutants-bad shows each proof failing on a patch
-                        that does change an output
+                        that the partition's two change none of the partition under its port rules,
+                        which the top's units keep (`tests/formal/`); make formal-mutants-bad shows
+                        each proof failing on a patch that breaks what it proves
     make flow-grid-bad  the grid stage's own check (nothing up to M7 added or moved) stops on a partition
                         grid script whose M5 straps are 0.2 um off, and the whole route's (the rails on M1
                         and M2 kept) on one whose M2 rails are drawn 90 nm wide
