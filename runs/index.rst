@@ -594,6 +594,45 @@ level's utilization (cells and macros over the core).
      - not converged
      - 128 new or re-mastered cells
      - `eleventh-pass.rst`
+   * - twelfth pass, clean rebuild to the top's flow result
+     - both
+     - commit fe59803
+     - make signoff from a clean checkout of 6e803b1 (partition flow by hand, 10 threads): partition base,
+       eco and eco2 and the top's flow result, each marker for marker as in the seventh pass
+     - +23.24 (flow, top base)
+     - 0
+     - not read
+     - none
+     - 0
+     - as in the seventh pass
+     - `twelfth-pass.rst`
+   * - twelfth pass, mpe_tile, variant eco (first round of the clean rebuild), read whole
+     - mpe_tile
+     - commit fe59803
+     - ECO stage of commit 6e803b1 on the top's flow result, whole route clean (81 min, 8 threads);
+       signoff run whole: SIGNOFF FAIL, 27 passed, electrical open (13 slew pins, 0.572 ns), levels and
+       record failed (the partition's own run not yet made on this machine); clocks, DRC and LVS pass;
+       flat timing passes, flat skew 121.0 ps at SS
+     - +12.9
+     - 0
+     - +4.7 (FF)
+     - none
+     - 0
+     - 726 new cells, hold buffers 5.93%
+     - `twelfth-pass.rst`
+   * - twelfth pass, mpe_agg, probes incr1 and incr2
+     - mpe_agg
+     - commit fe59803
+     - ECO stage copy of branch incr-route (a509f7a) on the partition base, routing only the changed nets
+       (4,874), 4 threads; both stopped with DRT-1231 on the same scan enable pin in the router's third
+       pass, with and without the kept nets' guides, and were stopped
+     - not read
+     - not read
+     - not read
+     - none
+     - not converged
+     - 128 new cells
+     - `twelfth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

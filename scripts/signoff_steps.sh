@@ -15,7 +15,7 @@ eval "$(sed -n 's/^\(AGG_VARIANT\|TILE_VARIANT\) ?= \([a-z0-9]*\)$/\1=\2/p' flow
 # the partition's views makes the top's flow start again from synthesis, so the whole rebuild takes
 # several hours.
 if [ "${SIGNOFF_REBUILD:-1}" = 0 ]; then
-  echo "SKIP agg_flow agg_views agg_eco agg_eco2 agg_eco2_views tile_flow tile_eco tile_eco2 tile_eco3 tile_eco4 tile_eco5: SIGNOFF_REBUILD=0, the existing build is judged"
+  echo "SKIP agg_flow agg_views agg_eco agg_eco2 agg_eco2_views tile_flow and the top's rounds: SIGNOFF_REBUILD=0, the existing build is judged"
 else
 step agg_flow make flow-agg-finish FLOW_CORES=$cores
 step agg_views make flow-agg-views FLOW_CORES=$cores
@@ -32,17 +32,17 @@ agg_cores=${AGG_ECO_CORES:-6}
 agg_chain=$!
 
 # TOP TO GDS
-# The top's five ECO rounds read the partition's eco2 views and GDS.
+# The top's ECO rounds, each on the one before, up to its hand-off variant; they read the partition's
+# eco2 views and GDS.
 step tile_flow make flow-tile-finish FLOW_CORES=$cores
 wait $agg_chain
 cat "$out/agg_eco_chain.txt"
 passed=$((passed + $(grep -c '^PASS' "$out/agg_eco_chain.txt")))
 failed=$((failed + $(grep -c '^FAIL' "$out/agg_eco_chain.txt")))
-step tile_eco make flow-tile-eco AGG_VARIANT=eco2 FLOW_CORES=$cores
-step tile_eco2 make flow-tile-eco2 AGG_VARIANT=eco2 FLOW_CORES=$cores
-step tile_eco3 make flow-tile-eco3 AGG_VARIANT=eco2 FLOW_CORES=$cores
-step tile_eco4 make flow-tile-eco4 AGG_VARIANT=eco2 FLOW_CORES=$cores
-step tile_eco5 make flow-tile-eco5 AGG_VARIANT=eco2 FLOW_CORES=$cores
+for round in eco eco2 eco3 eco4 eco5; do
+  step tile_$round make flow-tile-$round AGG_VARIANT=eco2 FLOW_CORES=$cores
+  [ "$round" = "$TILE_VARIANT" ] && break
+done
 fi
 
 # SIGN-OFF

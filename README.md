@@ -11,8 +11,8 @@ count register files and one 128x64 weight RAM).
 
 ![Routed tile](doc/layout.png)
 
-The routed tile of the top's fifth ECO round, the hand-off variant (run "ninth pass, mpe_tile, variant
-eco5" in `runs/index.rst`, 316.8 x 316.8 um):
+The routed tile of the top's first ECO round of the clean rebuild, the hand-off variant (run "twelfth
+pass, mpe_tile, variant eco" in `runs/index.rst`, 316.8 x 316.8 um):
 the four partitions are the dark squares, with the four count register files (west) and the weight RAM
 (east) in the north strip. Colored cells are the top's units: update engine purple, ingress pink, ready
 queue blue, egress orange, broadcast green, counting red, read-back brown, register block cyan and
@@ -55,7 +55,7 @@ The ninth pass (`runs/ninth-pass.rst`) read the fourth round (eco4) whole, then 
 stage: slow nets between the north strip and the middle channel, which the global router takes round
 the upper partitions, are routed over them on M6 and M7 along guides that the stage draws (commit
 746621f), and the top's SRAM clock pins are brought to their budget. The fifth round (variant eco5, on
-eco4, three-cell trunk guides) is the hand-off variant, read whole by `signoff run` and by every own
+eco4, three-cell trunk guides) was the hand-off variant, read whole by `signoff run` and by every own
 check.
 
 The tenth pass (`runs/tenth-pass.rst`) ran two more rounds on eco5 for the top's clock (commits 7f97a57
@@ -69,6 +69,10 @@ database, routing only the nets that the ECO stage changes (commits 86d85f6 to f
 two rounds (eco10, eco10c) routed clean, so it left no new layout. The partition's two surviving mutants
 were proved under the rules of its ports.
 
+The twelfth pass (`runs/twelfth-pass.rst`) found the machine without a build and ran `make signoff` from
+a clean checkout. Its top's first ECO round (variant eco) routed clean, passes `clocks` and flat timing
+and is the hand-off now; the partition port rules are proved on the top's units.
+
 The SRAM views are abstract and typical-only, so every figure that rests on them is an estimate.
 
 | target (from the specification) | limit | measured | where it comes from |
@@ -78,46 +82,46 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
 | setup and hold, routed partition, every corner and mode, 5% OCV | no negative slack | eco2: setup +11.0 ps (SS), hold +4.6 ps (FF), both modes; SIGNOFF PASS (fifth and seventh passes) | sign-off `slack`, partition |
-| setup and hold, routed top, every corner and mode | no negative slack | eco5 (ninth pass): setup +26.9 ps (SS), hold +5.7 ps (FF, shift), +6.0 ps (FF, func), every item passes; eco8 (tenth pass): setup +29.8 ps, hold -9.2 ps (FF, 12 endpoints); eco4: setup +27.4 ps, hold +0.3 ps; eco2 (eighth pass): setup +24.4 ps (SS), hold +5.2 ps (FF, shift), +5.4 ps (FF, func), every item passes; base (seventh pass): setup +23.2 ps, hold -23.1 ps (FF, func, 93 endpoints); eco2 (sixth pass): setup -74.9 ps (114 endpoints), hold -65.9 ps (SS, shift), -55.2 ps (FF, func, 199 endpoints); eco: setup -20.7 ps, hold -105.4 ps (FF, 352); grid: setup +25.4 ps, hold -48.2 ps (FF, 188) | sign-off `slack`, top |
-| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | eco8 (tenth pass): setup +15.86 ps, hold -14.17 ps (FF, func), -15.99 ps (FF, shift), 12 endpoints from `u_agg3/rb_data`; eco5 (ninth pass): setup +15.87 ps, hold +0.25 ps (FF, func), -1.58 ps (FF, shift, 8 endpoints, from `u_agg3/rb_data`); eco4: every session passes (hold +0.34 ps at FF); eco2 (eighth pass): setup +14.62 ps, hold -1.07 ps (FF, func, 4 endpoints), -2.87 ps (FF, shift, 18); base (seventh pass): setup +23.24 ps, hold -15.67 ps (FF, func, 179 endpoints), -17.49 ps (FF, shift); eco2 (sixth pass): setup -74.92 ps; hold -65.89 ps (SS, shift), -55.16 ps (FF, func, 199 endpoints); grid: setup +25.37 ps, hold -44.09 ps (FF) | `make flat-timing` |
-| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | eco8 (tenth pass): 571.9 ps; 154.6 ps (SS), 116.7 ps (FF); weight RAM clock pin 32.2 ps late; eco5 (ninth pass): 571.4 ps; 156.1 ps (SS), 115.2 ps (FF); every partition pin, partition bank and SRAM pin within its budget (register file 3 1.6 and 11.3 ps late at SS); eco4: 571.1 ps; 155.6 ps (SS); register file 3 47.6 ps early; eco2 (eighth pass): 570.9 ps; 158.1 ps (SS), 116.9 ps (FF); partition pins 32.7 ps late, banks 40 to 54 ps late, register file 3 48.5 ps early (SS); base (seventh pass): 565.2 ps; 203.3 ps (SS), 150.2 ps (FF); partition banks 41 to 55 ps late, register file 3 45.8 ps early; eco2 (sixth pass): 644.9 ps (SS, 72 pins over); 233.3 ps (SS), 172.3 ps (FF); two partition pins 33 ps early, register files 0 to 2 up to 81.2 ps late; grid: 578.3 ps, 172.1 ps (SS) | `make clock-checks` |
-| port skew at port registers | 55.55 ps | eco8 (tenth pass): 41.5 ps, passes; eco5 (ninth pass): 34.2 and 49.4 ps at SS and TT, 55.60 ps at FF (one register 0.05 ps over); eco4: 32.1, 47.3 and 53.5 ps, passes; eco2 (eighth pass): 34.5, 48.0 and 54.3 ps at SS, TT and FF, passes; base (seventh pass): 104.9 ps (SS); eco2 (sixth pass): 110.4 ps (SS); balanced: 91.0 ps; eco: 130.6 ps; grid: 99.5 ps | sign-off `clocks`, top |
+| setup and hold, routed top, every corner and mode | no negative slack | eco (twelfth pass, clean rebuild): setup +12.9 ps (SS), hold +4.7 ps (FF, both modes), every item passes; eco5 (ninth pass): setup +26.9 ps (SS), hold +5.7 ps (FF, shift), +6.0 ps (FF, func), every item passes; eco8 (tenth pass): setup +29.8 ps, hold -9.2 ps (FF, 12 endpoints); eco4: setup +27.4 ps, hold +0.3 ps; eco2 (eighth pass): setup +24.4 ps (SS), hold +5.2 ps (FF, shift), +5.4 ps (FF, func), every item passes; base (seventh pass): setup +23.2 ps, hold -23.1 ps (FF, func, 93 endpoints); eco2 (sixth pass): setup -74.9 ps (114 endpoints), hold -65.9 ps (SS, shift), -55.2 ps (FF, func, 199 endpoints); eco: setup -20.7 ps, hold -105.4 ps (FF, 352); grid: setup +25.4 ps, hold -48.2 ps (FF, 188) | sign-off `slack`, top |
+| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | eco (twelfth pass): every session passes, setup +12.91 ps, hold +4.66 ps (FF, func), +3.03 ps (FF, shift); eco8 (tenth pass): setup +15.86 ps, hold -14.17 ps (FF, func), -15.99 ps (FF, shift), 12 endpoints from `u_agg3/rb_data`; eco5 (ninth pass): setup +15.87 ps, hold +0.25 ps (FF, func), -1.58 ps (FF, shift, 8 endpoints, from `u_agg3/rb_data`); eco4: every session passes (hold +0.34 ps at FF); eco2 (eighth pass): setup +14.62 ps, hold -1.07 ps (FF, func, 4 endpoints), -2.87 ps (FF, shift, 18); base (seventh pass): setup +23.24 ps, hold -15.67 ps (FF, func, 179 endpoints), -17.49 ps (FF, shift); eco2 (sixth pass): setup -74.92 ps; hold -65.89 ps (SS, shift), -55.16 ps (FF, func, 199 endpoints); grid: setup +25.37 ps, hold -44.09 ps (FF) | `make flat-timing` |
+| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | eco (twelfth pass): 520.3 ps; 121.0 ps (SS), 85.0 ps (FF); every partition pin, partition bank and SRAM pin within its budget (-15.2 to +12.0 ps at SS); eco8 (tenth pass): 571.9 ps; 154.6 ps (SS), 116.7 ps (FF); weight RAM clock pin 32.2 ps late; eco5 (ninth pass): 571.4 ps; 156.1 ps (SS), 115.2 ps (FF); every partition pin, partition bank and SRAM pin within its budget (register file 3 1.6 and 11.3 ps late at SS); eco4: 571.1 ps; 155.6 ps (SS); register file 3 47.6 ps early; eco2 (eighth pass): 570.9 ps; 158.1 ps (SS), 116.9 ps (FF); partition pins 32.7 ps late, banks 40 to 54 ps late, register file 3 48.5 ps early (SS); base (seventh pass): 565.2 ps; 203.3 ps (SS), 150.2 ps (FF); partition banks 41 to 55 ps late, register file 3 45.8 ps early; eco2 (sixth pass): 644.9 ps (SS, 72 pins over); 233.3 ps (SS), 172.3 ps (FF); two partition pins 33 ps early, register files 0 to 2 up to 81.2 ps late; grid: 578.3 ps, 172.1 ps (SS) | `make clock-checks` |
+| port skew at port registers | 55.55 ps | eco (twelfth pass): 48.2, 37.6 and 44.5 ps at SS, TT and FF, passes; eco8 (tenth pass): 41.5 ps, passes; eco5 (ninth pass): 34.2 and 49.4 ps at SS and TT, 55.60 ps at FF (one register 0.05 ps over); eco4: 32.1, 47.3 and 53.5 ps, passes; eco2 (eighth pass): 34.5, 48.0 and 54.3 ps at SS, TT and FF, passes; base (seventh pass): 104.9 ps (SS); eco2 (sixth pass): 110.4 ps (SS); balanced: 91.0 ps; eco: 130.6 ps; grid: 99.5 ps | sign-off `clocks`, top |
 | partition utilization | 52% | 53.7% (eco2) | `make check-layout-agg` |
 | tile outline | square | 316.832 x 316.832 um | `doc/plan.rst`, Floorplan; `make check-layout-tile` |
-| static IR drop | 0.8% partition, 2.2% top | partition passes; top eco5 (ninth pass): 1.99% (VSS), 1.93% (VDD), passes; eco2 (eighth pass) and eco: 1.99% (VSS), 1.93% (VDD), passes; grid with the same bump plan: 2.63% and 2.62%; estimates | sign-off `ir` |
-| power, workload | none | partition 26.8 mW, tile 145.4 mW (eco5, ninth pass; estimates) | sign-off `power` |
-| hold buffers | under 10% of cell area | partition 7.85% (eco2), top 6.75% (eco5, ninth pass) | `make check-layout-agg`, `make check-layout-tile` |
+| static IR drop | 0.8% partition, 2.2% top | partition passes; top eco (twelfth pass): 1.98% (VSS), 1.74% (VDD), but with the partitions' power left out (their own run was not yet made on that build), so too low; top eco5 (ninth pass): 1.99% (VSS), 1.93% (VDD), passes; eco2 (eighth pass) and eco: 1.99% (VSS), 1.93% (VDD), passes; grid with the same bump plan: 2.63% and 2.62%; estimates | sign-off `ir` |
+| power, workload | none | partition 26.8 mW, tile 145.4 mW (eco5, ninth pass; estimates); eco (twelfth pass) read 38.1 mW without the partitions, not a tile figure | sign-off `power` |
+| hold buffers | under 10% of cell area | partition 7.85% (eco2), top 5.93% (eco, twelfth pass; 6.75% on eco5) | `make check-layout-agg`, `make check-layout-tile` |
 | SLVT share | at most 25% | 0% at both levels | `make check-layout-agg`, `make check-layout-tile` |
 | reserved M6 tracks | one in three free | partition: no wire on them | `make check-layout-agg` |
-| DRC, LVS, routing | clean | top eco5 (ninth pass) and eco2 (eighth pass) clean (DRC deck of 258 rules); both levels clean on their grid and eco variants (DRC on sampled windows: 42 of 208 and 205 of 1,024) | sign-off `drc`, `lvs`, `routing` |
-| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top eco8 (tenth pass) 413 ps on 3 pins at SS, clock slew 131.4 ps on one pin; top eco5 (ninth pass) 355 ps on 3 pins at SS, clock slew 58.2 ps at TT, passes; eco4 762 ps on 38 pins, clock slew 73.6 ps; top eco2 (eighth pass) 686 ps on 48 pins at SS, clock slew 113.2 ps on one pin (`u_egress/out_valid`); top base (seventh pass) 670 ps on 118 pins at SS, clock slew 38.8 ps; top eco2 (sixth pass) 703 ps on 61 pins at SS (eco 757 ps on 80, grid 825 ps on 116) | sign-off `electrical`, `clocks` |
-| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile (variant eco5, ninth pass; eco4 and eco2 too) | `make scan-shift` |
+| DRC, LVS, routing | clean | top eco (twelfth pass, 205 of 1,024 windows), eco5 (ninth pass) and eco2 (eighth pass) clean (DRC deck of 258 rules); both levels clean on their grid and eco variants (DRC on sampled windows: 42 of 208 and 205 of 1,024) | sign-off `drc`, `lvs`, `routing` |
+| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes (clock slew at most 34.7 ps); top eco (twelfth pass) 572 ps on 13 pins at SS, clock slew 44.0 ps, passes; top eco8 (tenth pass) 413 ps on 3 pins at SS, clock slew 131.4 ps on one pin; top eco5 (ninth pass) 355 ps on 3 pins at SS, clock slew 58.2 ps at TT, passes; eco4 762 ps on 38 pins, clock slew 73.6 ps; top eco2 (eighth pass) 686 ps on 48 pins at SS, clock slew 113.2 ps on one pin (`u_egress/out_valid`); top base (seventh pass) 670 ps on 118 pins at SS, clock slew 38.8 ps; top eco2 (sixth pass) 703 ps on 61 pins at SS (eco 757 ps on 80, grid 825 ps on 116) | sign-off `electrical`, `clocks` |
+| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile (variant eco, twelfth pass; eco5, eco4 and eco2 too) | `make scan-shift` |
 | mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit; the partition's two proved to change no output of the partition under the rules of its ports, and those rules proved on the top units that drive the ports, with one joining step argued (`runs/twelfth-pass.rst`) | sign-off `mutants`; `make formal-mutants` |
 | coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
 | four-state run after reset | no unknown control output | pass | `make xcheck` |
 
 ## What is closed and what is open
 
-Figures come from the seventh pass's build: the partition (variant eco2, rebuilt from a clean checkout
-in the seventh pass, flow of commits 3056d49 to ea2261d) and the top's fifth ECO round (variant eco5,
-ninth pass: the ECO stage of commit 746621f with three-cell trunk guides, on the eighth pass's fourth
-round), read whole by `signoff run` and by every own check (`runs/ninth-pass.rst`). RTL frozen at
-fe59803. The eleventh pass's figures (eco9 by sign-off, the rounds eco10 and eco10c, the partition's
-mutant proofs) come from commits 86d85f6 to fa2d4e2 and stand in `runs/eleventh-pass.rst`.
+Figures come from the twelfth pass (`runs/twelfth-pass.rst`): a rebuild from a clean checkout of commit
+6e803b1 by `make signoff`, which gave the partition (variant eco2) and the top's flow result exactly as in
+the seventh pass, and the top's first ECO round on it (variant eco, the stage of 6e803b1 with its clock,
+trunk and port steps), read whole by `signoff run` and by every own check. RTL frozen at fe59803. The
+partition's sign-off figures are those of the seventh and eighth passes on the same layout; the ninth
+pass's eco5, hand-off until this pass, stands in `runs/ninth-pass.rst`.
 
 The partition is signed off: `signoff run signoff/mpe_agg.toml` on its hand-off variant eco2 (the ECO
 stage's second round, `flow/variants.mk`) ended SIGNOFF PASS (setup +11.0 ps, hold +4.6 ps) in the
-seventh and eighth passes. The top is not signed off: `signoff run signoff/mpe_tile.toml` on eco5
-ended SIGNOFF OPEN, 28 checks passed, with `clocks` (port skew at FF over by 0.05 ps on one
-register) and `electrical` (data slew on 3 pins) open; `signoff/pending` lists both with their figures,
-and the two own checks that fail.
+seventh and eighth passes. The top is not signed off: `signoff run signoff/mpe_tile.toml -D variant=eco`
+ended SIGNOFF FAIL with 27 checks passed, `electrical` open (data slew on 13 pins) and two checks failed
+for want of the partition's own run on that build: `levels` (no run of the partition had judged its
+rebuilt GDS) and `record` (power read without the partitions, 38.1 mW against 145.4 mW recorded, and a
+cell area 3% under eco5's). The partition's run was started after it; the top's must run again with
+`--record`. `signoff/pending` lists the slew and the one own check that fails.
 
-`make signoff` has run end to end from a clean checkout once (seventh pass: 11 steps passed, 8
-failed, all of the failures behind the top's first ECO round, which stopped on an estimator error since
-fixed). In the eighth pass `make signoff SIGNOFF_REBUILD=0` judged the build that was there, every step
-with its figure: 8 passed, 3 failed. It now rebuilds the top through its fifth round; a clean rebuild
-applies the current ECO stage (trunks, SRAM pins) from the first round on, so its rounds will differ from
-the recorded ones.
+`make signoff` rebuilds both levels and the top's ECO rounds up to its hand-off variant, then runs the
+command and the own checks. From a clean checkout it has run end to end once (seventh pass, 8 failures
+behind an estimator error since fixed); in this pass it rebuilt every step through the top's first round
+without a failure, with the chain then set to five rounds.
 
 Closed:
 
@@ -127,50 +131,36 @@ Closed:
 - The partition, signed off on variant eco2: SIGNOFF PASS (slack at every corner and mode with setup
   +11.0 ps and hold +4.6 ps, electrical, clocks, DRC, LVS, routing, grid, IR drop, power 26.8 mW,
   `rtl`, `equiv`, gate-level simulation, bench, coverage and mutants); its layout check passes too.
-- The top on eco5: setup and hold at every corner in both modes (setup +26.9 ps at SS, hold +5.7 ps at
-  FF), clock slew (58.2 ps at TT against 60), port skew at SS and TT, `drc`, `lvs`, `macros`,
-  `routing`, `grid`, `parasitics`, static IR drop (1.99% VSS, 1.93% VDD against 2.2%, with the
-  bump plan of `doc/integration.rst`, Power; estimates), `levels`, `rtl`, `equiv`, placement,
-  crossings, constraints, power (145.4 mW, estimate), gate-level simulation, bench, coverage and
-  mutants; its layout check (hold buffers 6.75%) and the scan shift through all 25 chains; in the clock
-  checks, insertion delay and every partition pin, partition bank and SRAM clock pin within its budget.
-- The top's five surviving mutants, each proved to change no output of the unit it sits in (`make
-  formal-mutants`, in CI), with the steps that are argued rather than proved listed in the seventh-pass
-  record.
+- The top on eco: setup and hold at every corner in both modes (setup +12.9 ps at SS, hold +4.7 ps at
+  FF), `clocks` whole (port skew 48.2 / 37.6 / 44.5 ps at SS / TT / FF, clock slew 44.0 ps), `drc`,
+  `lvs`, `macros`, `routing`, `grid`, `parasitics`, `rtl`, `equiv`, placement, crossings, constraints,
+  gate-level simulation, bench, coverage and mutants; flat timing in all four sessions (hold +3.03 ps at
+  FF in shift); its layout check (hold buffers 5.93%) and the scan shift through all 25 chains; in the
+  clock checks, insertion delay (520.3 ps), every partition pin, partition bank and SRAM clock pin
+  within its budget, and skew at FF (85.0 ps).
+- The top's five surviving mutants, each proved to change no output of the unit it sits in, and the
+  partition's two, proved to change no output under the rules of the partition ports, which two proofs
+  on the top's units show they keep, with one joining step argued (`make formal-mutants`, in CI).
 - The floorplan checks of both placed levels and the four-state run. Each own check fails on its bad
   input in `tests/cases/` or its `-bad` target.
 
 Open, largest first:
 
-- Top clock skew over the flat tile: 156.1 ps at SS and 115.2 ps at FF against 100 ps (eco5). The top's
-  own flops spread from 381 to 537 ps at SS; the latest are the register block's leaves behind long clock
-  wires that the global router took round the partitions. In a session on eco5, clock trunks over the
-  partitions above the late subtrees and the register block's subtree shifted by two of the tree
-  builder's delay buffers took the top's flops from 406.8 to 571.4 ps to 406.8 to 489.9 ps (placement
-  estimates). The round that carries them (eco9) reads 108.9 ps at SS and 116.3 ps at FF in the clock
-  checks, insertion 514.0 ps, but ended its route with 3 markers and flat hold -11.2 ps at FF. On eco9
-  the latest flops are the read-back registers behind `u_readback/_0547_`, 30 ps clear of the rest at
-  FF, behind 44 to 64 ps of clock wire that the clock trunk rule left out; the rule now judges each
-  branch and takes them, but no round with it has been routed.
-- Top data slew: 3 pins over 320 ps at SS, worst 355 ps (eco5). Trunked in eco8, those nets passed, but
-  the whole route left two other nets at 413 and 348 ps.
-- Top port skew at FF: 55.60 ps against 55.55 ps on `u_readback/vec_sums[423]`, a scan chain head behind
-  a long clock wire (eco5). eco8 passed it (41.5 ps) by moving the register up its tree, which broke the
-  clock slew (131 ps); the stage no longer does that.
-- Flat hold at FF in shift: -1.58 ps on 8 endpoints from `u_agg3/rb_data` (eco5); on eco8, with the read-back
-  registers captured 93 ps after the mean at FF, -16.0 ps flat and -9.2 ps at sign-off.
-- Routing the ECO rounds: a whole route moves other nets over the slew limit and took 4 h 50 min on eco9,
-  whose three markers were one trunk's M6 spine over `u_agg0` (spines now keep to rows clear of the
-  partitions, not yet routed). Routing only the changed nets on eco9's database (eco10, eco10c) did not
-  converge: the router stops on a scan pin of an unchanged flop without access point, a different one
-  each attempt, and held at about 3,200 markers in eco10. eco6's markers were not read.
-- The partition's two surviving mutants (3 and 109) are proved only under the round and read-back rules
-  of the partition ports, which the proofs assume; the top's spacing of read-backs is proved, the other
-  rules are checked by the message model alone (`runs/eleventh-pass.rst`).
-- `make signoff` from a clean checkout with the top's ECO rounds passing: not yet run whole.
+- Top data slew: 13 pins over 320 ps at SS, worst 572 ps on `u_regs/wire7213/A` (eco). The worst nets
+  already run on M7 over the partitions, so the ECO stage gives them no trunk, and no repeater can stand
+  there. The next round of the rebuild (eco2) was routing at landing.
+- Top clock skew over the flat tile at SS: 121.0 ps against 100 ps (eco; 156.1 ps on eco5). It passes
+  at FF (85.0 ps).
+- The top's `levels` and `record`, and its power and IR drop with the partitions counted: the top's run
+  must follow the partition's own run on the rebuilt GDS. The drop read on eco (1.98% VSS) leaves the
+  partitions' power out and is too low.
+- Routing only the changed nets: the router stops with DRT-1231 on a scan pin of an unchanged cell, on
+  the partition too, with or without the kept nets' guides; the cause is not found. Every round is
+  routed whole (eco: 81 min).
+- `make signoff` end to end with the top's round passing: not yet run to the end.
 
-Next: find why the incremental route loses the access points of unchanged scan pins (or route the
-next round whole with the per-branch clock trunks and the spine rule), then read it whole by sign-off.
+Next: run the top's sign-off again after the partition's, with `--record`; give the slow nets on M7
+stronger drivers or a repeater at the partition edge; find the access point mismatch behind DRT-1231.
 
 ## Layout of the repository
 
@@ -219,8 +209,8 @@ Other targets:
                         partition's views and GDS of the hand-off variant (AGG_VARIANT); at the top the
                         stage first mends the clock tree (detours, port registers, partition and SRAM
                         clock pins), routes slow nets over the partitions on M6 and M7 (trunks), and
-                        routes the level along the old guides; make flow-tile-eco3 to flow-tile-eco6 run
-                        the further rounds, each on the one before (eco5 is the hand-off variant), and
+                        routes the level along the old guides (eco is the hand-off variant); make flow-tile-eco3 to flow-tile-eco6 run
+                        the further rounds, each on the one before (eco5 the ninth pass's hand-off), and
                         flow-tile-eco8 and flow-tile-eco9 two more on eco5; make flow-tile-eco10c mends
                         eco9 on its routed database, routing only the nets that it changes
     make flow-tile-balance, make flow-tile-balanced   the top's clock leaves balanced on the routed
@@ -234,7 +224,7 @@ Other targets:
                         SIGNOFF_CORES sets the cores of each sign-off run, SIGNOFF_RECORD=1 writes the
                         runs' figures to runs/signoff.csv
     make handoff        GDS, netlist, SPEF, SDC and database of both levels' hand-off variants
-                        (AGG_VARIANT eco2, TILE_VARIANT eco5), with the partition's LEF and Liberty, in build/handoff
+                        (AGG_VARIANT eco2, TILE_VARIANT eco), with the partition's LEF and Liberty, in build/handoff
 
 Own checks, each with a `-bad` target that passes only when the check fails on a spoiled input:
 
