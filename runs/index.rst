@@ -620,6 +620,19 @@ level's utilization (cells and macros over the core).
      - 0
      - 726 new cells, hold buffers 5.93%
      - `twelfth-pass.rst`
+   * - twelfth pass, mpe_tile, variant eco2 (second round of the clean rebuild)
+     - mpe_tile
+     - commit fe59803
+     - ECO stage of commit 6e803b1 on eco, whole route clean (80 min, 8 threads); signoff run --only
+       parasitics,slack,electrical,clocks: hold -0.9 ps at FF in shift (9 endpoints), slew 5 pins at
+       0.685 ns, clocks pass
+     - +12.0
+     - 0
+     - -0.9 (FF, shift, 9 endpoints)
+     - none
+     - 0
+     - 225 new cells
+     - `twelfth-pass.rst`
    * - twelfth pass, mpe_agg, probes incr1 and incr2
      - mpe_agg
      - commit fe59803

@@ -94,8 +94,11 @@ Both failures come from the rebuild. The partition's GDS is new on this machine,
 run of the partition's own on it; the top counts each partition copy with that run's power, so without
 it the partitions added nothing (``u_agg0`` to ``u_agg3`` at 0 W in the power report) and the tile read
 38.1 mW against 145.4 mW recorded for eco5. For the same reason the IR drop read here (1.98% VSS, 1.74%
-VDD) is too low. The cell area is that of a new layout, recorded from eco5. The partition's own run was
-started after this one, and the top's must then run again with ``--record``. ``clocks`` passes whole
+VDD) is too low. The cell area is that of a new layout, recorded from eco5. The partition's own run, made
+after this one (``signoff run signoff/mpe_agg.toml -D variant=eco2 -j 4 --out
+build/signoff/agg_eco2_whole``, 17 min), ended SIGNOFF PASS with 28 checks passed, setup +11.0 ps, hold
++4.6 ps and 26.8 mW, the seventh pass's figures. The top's run must now be made again with ``--record``;
+it was not, for lack of time. ``clocks`` passes whole
 (clock slew 44.0 ps), ``drc`` is clean on 205 of 1,024 windows, and ``lvs``, ``routing``, ``grid``,
 ``gatesim`` and ``mutants`` pass. The layout check (hold buffers 5.93%, 25 checks) and the scan shift
 (25 chains, 19,379 flops, 293 s) pass too.
@@ -104,6 +107,18 @@ eco replaces eco5 as the hand-off. It is the only routed top on this machine, an
 flat hold and flat skew at FF that eco5 left open, at the cost of more slew pins (13 at 0.572 ns against 3
 at 0.355 ns). ``make signoff`` now builds the top's rounds only up to the hand-off variant. The run in
 this pass was started with the five-round chain and went on into eco2 and eco3.
+
+The second round
+----------------
+
+The rebuild's second round (eco2, on eco) repaired to setup +2.40 ps and hold +10.00 ps in its session,
+added 225 cells, and its whole route ended clean (17,774, 2,324, 1,196, 57, 2, 2, 0 markers; 80 min to GDS).
+``signoff run ... -D variant=eco2 --only parasitics,slack,electrical,clocks -j 3 --out
+build/signoff/tile_eco2_quick``: setup +12.0 ps, hold -0.9 ps at FF in shift (9 endpoints, from
+``u_update/g_lane[0].u_lane/u_add/sum[28]`` into ``u_update/flit_payload[76]``), data slew on 5 pins
+with the worst at 0.685 ns (``u_regs/wire7229/A``), clocks pass (port skew 40.6 ps, clock slew 45.6
+ps). It fixed 8 of eco's slew pins and made the worst one slower, and it misses hold, so eco stays the
+hand-off. The landing ended the chain in its third round.
 
 The incremental route on the partition
 --------------------------------------

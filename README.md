@@ -111,12 +111,12 @@ pass's eco5, hand-off until this pass, stands in `runs/ninth-pass.rst`.
 
 The partition is signed off: `signoff run signoff/mpe_agg.toml` on its hand-off variant eco2 (the ECO
 stage's second round, `flow/variants.mk`) ended SIGNOFF PASS (setup +11.0 ps, hold +4.6 ps) in the
-seventh and eighth passes. The top is not signed off: `signoff run signoff/mpe_tile.toml -D variant=eco`
+seventh and eighth passes, and again on this pass's rebuild. The top is not signed off: `signoff run signoff/mpe_tile.toml -D variant=eco`
 ended SIGNOFF FAIL with 27 checks passed, `electrical` open (data slew on 13 pins) and two checks failed
 for want of the partition's own run on that build: `levels` (no run of the partition had judged its
 rebuilt GDS) and `record` (power read without the partitions, 38.1 mW against 145.4 mW recorded, and a
-cell area 3% under eco5's). The partition's run was started after it; the top's must run again with
-`--record`. `signoff/pending` lists the slew and the one own check that fails.
+cell area 3% under eco5's). The partition's own run on the rebuilt GDS, made after it, ended SIGNOFF PASS with
+the same figures; the top's must now run again with `--record`. `signoff/pending` lists the slew and the one own check that fails.
 
 `make signoff` rebuilds both levels and the top's ECO rounds up to its hand-off variant, then runs the
 command and the own checks. From a clean checkout it has run end to end once (seventh pass, 8 failures
@@ -148,7 +148,7 @@ Open, largest first:
 
 - Top data slew: 13 pins over 320 ps at SS, worst 572 ps on `u_regs/wire7213/A` (eco). The worst nets
   already run on M7 over the partitions, so the ECO stage gives them no trunk, and no repeater can stand
-  there. The next round of the rebuild (eco2) was routing at landing.
+  there. The rebuild's next round (eco2) left 5 pins, the worst at 685 ps, and missed hold by 0.9 ps.
 - Top clock skew over the flat tile at SS: 121.0 ps against 100 ps (eco; 156.1 ps on eco5). It passes
   at FF (85.0 ps).
 - The top's `levels` and `record`, and its power and IR drop with the partitions counted: the top's run
