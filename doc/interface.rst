@@ -134,7 +134,10 @@ synchronizer in ``reg_clk``. With the core idle, ``reg_ack`` therefore rises abo
 ``reg_clk`` cycles after ``reg_req`` and falls about two cycles after ``reg_req`` falls. A
 requester must not count on these figures and waits for the acknowledge.
 
-While the core is in reset, every access waits without an acknowledge. During the count walk
+While the core is in reset, every access waits without an acknowledge. An access that the core
+performed before the reset can still be acknowledged within four ``reg_clk`` cycles after
+``rst_n`` falls, and a read then returns the value that it read. An access that the reset ends
+while the core performs it is performed again after the reset. During the count walk
 that follows, CTRL, STATUS, DROPPED and unmapped addresses are served, and COUNT and WEIGHT
 accesses wait and are performed after the walk.
 
@@ -150,7 +153,7 @@ address     name       access content
                               read 0.
 0x001       STATUS     ro     bit 0 READY, the count walk is done. Other bits read 0.
 0x002       DROPPED    rw     [15:0] messages dropped for an expected count of zero,
-                              saturating at 0xFFFF. Any write clears it.
+                              saturating at 0xFFFF. Any write clears it. Other bits read 0.
 0x400 + n   COUNT[n]   rw     n = 0 to 1023. Read {arrived[31:16], expected[15:0]}. A write
                               sets the expected count to wdata[15:0].
 0x800 + w   WEIGHT[w]  rw     w = 0 to 255, half w[0] of weight row w[7:1]. Half 0 is row bits
@@ -298,9 +301,10 @@ third edge of its clock after the pin falls and ends at the third edge after the
        rises or later.
      - Unaffected.
    * - ``reg_*``
-     - A request waits without an acknowledge and is served as given under Register port, a
-       second time if the core had already performed it. A write of half 1 of a weight row then
-       writes zero into half 0, since the held word is cleared.
+     - An access that the core had performed is acknowledged, a read with the value that it
+       read. Any other request waits without an acknowledge and is served as given under
+       Register port, a second time if the reset ended it while the core performed it. A write of
+       half 1 of a weight row then writes zero into half 0, since the held word is cleared.
      - ``reg_ack`` low. ``reg_req`` is sampled again from the third ``reg_clk`` edge after
        ``reg_rst_n`` rises. An access the core had started completes, except a COUNT or WEIGHT
        access that waits for the walk, which is dropped. A request still high after the reset is

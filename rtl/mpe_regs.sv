@@ -33,11 +33,16 @@ module mpe_regs (
 );
 
   // REQUEST CROSSING
+  // The handshake with the reg_clk side (this synchronizer, core_done and core_rdata) lies outside
+  // the core reset: an access that the core has performed keeps its done level and its read data
+  // through a core reset until the request falls, so the acknowledge that the done level raises
+  // always carries the data of that performance. The synchronizer follows core_req even in a
+  // register reset, so a request level left high from before that reset is seen (stale, below).
   logic requested;
 
   mpe_sync u_sync_req (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (core_req),
     .q     (requested)
   );
@@ -49,8 +54,7 @@ module mpe_regs (
     IDLE,
     DECODE,
     COUNT,
-    WEIGHT,
-    DONE
+    WEIGHT
   } state_t;
 
   state_t      state;
@@ -73,7 +77,9 @@ module mpe_regs (
     end
   end
 
-  assign start = (state == IDLE) && requested && !stale && reg_rst_n_core;
+  // A new access starts only once the done level of the one before has fallen, which follows the
+  // fall of the request that the reg_clk side makes after taking the read data.
+  assign start = (state == IDLE) && requested && !stale && reg_rst_n_core && !core_done;
 
   // The kind and address drive the count and weight requests, so they start known after a reset.
   always_ff @(posedge clk) begin
@@ -114,9 +120,10 @@ module mpe_regs (
   assign walk_wait = (select_count || select_weight) && !cnt_ready;
 
   // SEQUENCE
-  // A started access completes unless a register reset drops it while it waits for the walk. If
-  // its request fell meanwhile (a reset of the reg_clk side), it ends without raising done,
-  // because a done left high would answer the next request.
+  // A started access completes unless a register reset drops it while it waits for the walk, or a
+  // core reset ends it before it is performed; the request, still high, then starts it again after
+  // the core reset. If its request fell meanwhile (a reset of the reg_clk side), it ends without
+  // raising done, because a done left high would answer the next request.
   logic withdrawn;
   logic finished;
 
@@ -140,7 +147,6 @@ module mpe_regs (
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       state <= IDLE;
-      core_done <= 1'b0;
       cnt_req <= 1'b0;
       wgt_req <= 1'b0;
     end else begin
@@ -171,25 +177,26 @@ module mpe_regs (
             wgt_req <= 1'b0;
           end
         end
-        DONE: begin
-          if (!requested) begin
-            state <= IDLE;
-            core_done <= 1'b0;
-          end
-        end
         default: begin
           state <= IDLE;
-          core_done <= 1'b0;
         end
       endcase
       if (finished) begin
-        if (withdrawn || !requested) begin
-          state <= IDLE;
-        end else begin
-          state <= DONE;
-          core_done <= 1'b1;
-        end
+        state <= IDLE;
       end
+    end
+  end
+
+  // DONE LEVEL
+  // Raised by a performed access whose request is still high, held until the request falls; only
+  // the register reset, which also resets the reg_clk side, clears it early.
+  always_ff @(posedge clk) begin
+    if (!reg_rst_n_core) begin
+      core_done <= 1'b0;
+    end else if (core_rst_n && finished && requested && !withdrawn) begin
+      core_done <= 1'b1;
+    end else if (!requested) begin
+      core_done <= 1'b0;
     end
   end
 
@@ -239,9 +246,11 @@ module mpe_regs (
   assign wgt_wdata = {access_wdata, held_even};
 
   // READ DATA
-  // Held from before core_done rises until the next access starts.
+  // Written only by an access in progress, which starts after the done level of the one before has
+  // fallen, so it is held from before core_done rises until the reg_clk side has taken it. The core
+  // reset leaves it alone.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!reg_rst_n_core) begin
       core_rdata <= 32'd0;
     end else if (state == DECODE) begin
       if (access_we) begin

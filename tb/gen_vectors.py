@@ -352,6 +352,10 @@ class Script:
         if step == end:
             self.mark("end", stall)
 
+    def stream(self, name, count):
+        """The next count messages are measured from the first taken to the last."""
+        self.emit("stream %s %d" % (name, count))
+
     def unmodelled(self, word):
         """A message whose outcome the caller models on copies of the tile."""
         self.messages += 1
@@ -425,6 +429,17 @@ class Script:
         self.tile.core_reset()
         self.emit("core_reset %d" % cycles)
 
+    def read_across_reset(self, address, offset, cycles):
+        """A read whose core reset falls offset cycles after its request; the core may perform it before
+        the reset or again after it, and the bench accepts the value of either."""
+        self.wait_reg()
+        self.accesses += 1
+        before = self.tile.read_register(address)
+        self.waited += offset + cycles + 200
+        self.tile.core_reset()
+        after = self.tile.read_register(address)
+        self.emit("read_across_reset %03x %08x %08x %d %d" % (address, before, after, offset, cycles))
+
     def reg_reset(self, cycles):
         self.emit("reg_reset %d" % cycles)
 
@@ -467,7 +482,7 @@ def run_workload(script):
         for slot in range(turn + 1):
             script.message(slots[slot])
 
-    script.note("steady")
+    script.note("steady_nodes_in_turn")
     rounds = 130
     for turn in range(rounds):
         script.window(turn, 8, rounds - 4)
@@ -496,7 +511,8 @@ def run_updates(script):
 
 
 def run_random(script):
-    """Uniformly random destinations over 96 nodes whose degrees average 128, so updates keep up."""
+    """Uniformly random destinations over 96 nodes whose degrees average 128, so updates keep up, then
+    all nodes in one random order for the rate."""
     script.option("credit_delay", 2)
     script.option("out_credits", 6)
     script.option("drain_delay", 3)
@@ -510,6 +526,26 @@ def run_random(script):
         script.message(script.rng.choice(nodes))
     script.sync()
     for node in nodes[:8]:
+        script.read(model.REG_COUNT + node)
+
+    # One random order of all 1,024 nodes, sent three times, so every run of 1,024 messages holds
+    # each node once. No round completes, so the output link never holds the stream back.
+    # The writes go in groups, each within the bench's wait limit.
+    script.note("random_order_all_nodes")
+    for first in range(0, model.NODES, 256):
+        for node in range(first, first + 256):
+            script.set_expected(node, 0xFFFF)
+        script.wait_reg()
+    script.sync()
+    script.option("credit_delay", 4)
+    order = list(range(model.NODES))
+    script.rng.shuffle(order)
+    script.stream("random_order", 3 * len(order))
+    for _ in range(3):
+        for node in order:
+            script.message(node)
+    script.sync()
+    for node in order[:4] + nodes[:4]:
         script.read(model.REG_COUNT + node)
 
 
@@ -973,7 +1009,8 @@ def mixed_traffic(script, nodes, count):
 
 
 def run_core_reset(script):
-    """Core reset alone in mid-traffic, the credits after it, and accesses in its first cycle."""
+    """Core reset alone in mid-traffic, the credits after it, accesses in its first cycle, and reads that
+    the reset meets at every phase."""
     script.option("credit_delay", 1)
     script.option("out_credits", 2)
     script.option("drain_delay", 3)
@@ -1046,6 +1083,35 @@ def run_core_reset(script):
     script.read(model.REG_COUNT + nodes[9])
     mixed_traffic(script, nodes, 300)
     script.sync()
+    for node in nodes[:4]:
+        script.read(model.REG_COUNT + node)
+
+    # Weight rows outlive a core reset, so the read gives the written word at every offset, whether
+    # the core performed it before the reset or again after the walk.
+    script.note("weight_read_across_reset")
+    script.write(model.REG_WEIGHT + 228, 0x5A5A553A)
+    script.write(model.REG_WEIGHT + 229, 0xC3A50F96)
+    script.wait_reg()
+    for index, offset in enumerate(range(20, 111, 3)):
+        for cycles in (3 + index % 2, 12 if index % 2 else script.rng.randint(40, 60)):
+            script.read_across_reset(model.REG_WEIGHT + 228, offset, cycles)
+            script.sync()
+    script.read(model.REG_WEIGHT + 229)
+
+    # The reset clears WSET, so the read gives 1 if performed before it and 0 if again after it.
+    # The core performs the read about 40 cycles after the request, so the early offsets give 0.
+    script.note("ctrl_read_across_reset")
+    for offset in list(range(20, 40, 2)) + list(range(40, 86)):
+        script.write(model.REG_CTRL, 1)
+        script.wait_reg()
+        script.read_across_reset(model.REG_CTRL, offset, script.rng.randint(40, 60))
+        script.sync()
+
+    script.note("traffic_after_reads_across_reset")
+    script.message(zero)
+    mixed_traffic(script, nodes, 300)
+    script.sync()
+    script.read(model.REG_DROPPED)
     for node in nodes[:4]:
         script.read(model.REG_COUNT + node)
 

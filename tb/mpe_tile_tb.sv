@@ -9,6 +9,7 @@ module mpe_tile_tb;
   localparam int WALK_CYCLES = 128;
   localparam int CORE_GRACE = 6;             // core cycles for a reset to reach the ports
   localparam int REG_GRACE = 4;              // reg_clk cycles for reg_rst_n to reach reg_ack
+  localparam int CORE_RESET_ACK = 4;         // reg_clk cycles after rst_n falls for a last reg_ack
   localparam int REG_TIMEOUT = 1000;         // reg_clk cycles for one access
   localparam int WAIT_TIMEOUT = 100000;      // core cycles for one sync
   localparam int MOST_ERRORS = 20;
@@ -91,6 +92,8 @@ module mpe_tile_tb;
   // CORE RESET TRACKING
   longint core_reset_start = 0;
   longint core_reset_end = 0;
+  realtime core_reset_fall_ns = 0;           // clk edge that drives rst_n low
+  realtime core_reset_rise_ns = 0;           // clk edge that drives rst_n high
   bit walk_credit_pending = 1'b1;
 
   function automatic bit core_settling();
@@ -106,6 +109,7 @@ module mpe_tile_tb;
   localparam int KIND_END = 2;
   localparam int KIND_HOLD = 3;
   localparam int KIND_RELEASE = 4;
+  localparam int KIND_STREAM = 5;
 
   longint credit_due[$];
   int credits = 0;
@@ -125,6 +129,7 @@ module mpe_tile_tb;
   int window_open_sent = 0;
   realtime window_begin_ns = 0;
   realtime window_end_ns = 0;
+  string window_section = "";
   bit hold = 1'b0;
   longint hold_until = -1;                   // a timed hold ends here
   bit trace_stalls = 1'b0;
@@ -139,6 +144,15 @@ module mpe_tile_tb;
   logic [IN_WIDTH-1:0] extra_data;
   int extras_sent = 0;
   int credit_quiet = 0;
+
+  // measured stream, from its first message taken to its last
+  string stream_name = "";
+  int stream_size = 0;
+  int stream_taken = 0;
+  int stream_stalls = 0;
+  bit stream_open = 1'b0;
+  longint stream_first_cycle = 0;
+  longint stream_last_cycle = 0;
 
   function automatic int router_credits();
     return credits + credit_due.size();
@@ -202,6 +216,7 @@ module mpe_tile_tb;
               fail($sformatf("%0d link stall cycles in a window that allows %0d", window_stalls, link_gap[0]));
             if (windows_closed == 0) begin
               stall_cycles = window_stalls;
+              window_section = section;
               window_end_cycle = cycle;
               window_end_sent = sent;
               window_end_ns = $realtime;
@@ -215,6 +230,11 @@ module mpe_tile_tb;
           KIND_RELEASE: begin
             hold = 1'b0;
             hold_until = -1;
+          end
+          KIND_STREAM: begin
+            stream_open = 1'b1;
+            stream_taken = 0;
+            stream_stalls = 0;
           end
           default: fail("unknown link queue entry");
         endcase
@@ -235,6 +255,15 @@ module mpe_tile_tb;
           credits--;
           sent++;
           idle_cycles = 0;
+          if (stream_open) begin
+            if (stream_taken == 0)
+              stream_first_cycle = cycle;
+            stream_taken++;
+            if (stream_taken == stream_size) begin
+              stream_last_cycle = cycle;
+              stream_open = 1'b0;
+            end
+          end
           void'(link_kind.pop_front());
           void'(link_gap.pop_front());
           void'(link_data.pop_front());
@@ -242,6 +271,8 @@ module mpe_tile_tb;
           idle_cycles++;
           if (in_window)
             window_stalls++;
+          if (stream_open && stream_taken > 0)
+            stream_stalls++;
           if (trace_stalls)
             $display("stall %s cycle %0d: no credit for node %0d, %0d credits in transit, %0d messages sent",
                      test, cycle, link_data[0][9:0], credit_due.size(), sent);
@@ -400,6 +431,11 @@ module mpe_tile_tb;
   int reg_reads = 0;
   int reg_writes = 0;
   int reg_aborted = 0;
+  logic [31:0] reg_last_read = '0;
+  realtime reg_ack_rise_ns = 0;
+
+  always @(posedge reg_ack)
+    reg_ack_rise_ns = $realtime;
 
   function automatic bit reg_idle();
     return reg_op_write.size() == 0 && reg_state == REG_IDLE && reg_reset_left == 0;
@@ -490,6 +526,7 @@ module mpe_tile_tb;
               reg_writes++;
             end else begin
               reg_reads++;
+              reg_last_read = reg_rdata;
               if (reg_op_group[0] >= 0)
                 group_check(reg_op_group[0], 0, reg_rdata & reg_op_mask[0], 1'b1, reg_op_mask[0]);
               else if (((reg_rdata ^ reg_op_data[0]) & reg_op_mask[0]) != 0 && ((reg_rdata ^ reg_op_other[0]) & reg_op_mask[0]) != 0)
@@ -579,6 +616,7 @@ module mpe_tile_tb;
     @(posedge clk);
     rst_n <= 1'b0;
     core_reset_start = cycle;
+    core_reset_fall_ns = $realtime;
     discarded_messages = 0;
     foreach (link_kind[entry])
       if (link_kind[entry] == KIND_MESSAGE)
@@ -589,6 +627,7 @@ module mpe_tile_tb;
     repeat (length) @(posedge clk);
     rst_n <= 1'b1;
     core_reset_end = cycle + 1;
+    core_reset_rise_ns = $realtime;
     walk_credit_pending = 1'b1;
     flits_discarded += expected_flits.size();
     expected_group.delete();
@@ -603,6 +642,87 @@ module mpe_tile_tb;
     while (reg_rst_n)
       @(posedge reg_clk);
     $display("note %s cycle %0d: reg_rst_n low for %0d reg_clk cycles", test, cycle, length);
+  endtask
+
+  // READS ACROSS A CORE RESET
+  int across_value[longint];                 // reads of each {address, value}
+  int across_reads[int];                     // reads of each address
+  int across_in_reset[int];                  // of those, acknowledged while the core was in reset
+
+  // The core may perform the read before the reset, and its acknowledge may then still come, or
+  // perform it again after the reset. An acknowledge that rises while the core is in reset can
+  // only carry the first, since the core serves nothing in reset.
+  task automatic read_across_reset(logic [11:0] address, logic [31:0] value_before, logic [31:0] value_after, int offset, int length);
+    int waited = 0;
+    int reads;
+    realtime effect_ns;
+    realtime release_ns;
+    bit in_reset;
+    logic [31:0] value;
+    string allowed;
+    string moment;
+
+    wait_for_register_port();
+    reads = reg_reads;
+    // mask 0, so the requester leaves the value to the checks below
+    reg_push(1'b0, address, value_before, 32'h0, value_after);
+    while (!reg_req && waited < WAIT_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!reg_req) begin
+      fail($sformatf("read of %03h across a core reset: reg_req never rose", address));
+      return;
+    end
+
+    // core_reset drops rst_n at the clk edge after its call
+    repeat (offset - 1) @(posedge clk);
+    core_reset(length);
+    wait_for_register_port();
+    if (reg_reads == reads) begin
+      fail($sformatf("read of %03h with rst_n falling %0d cycles after reg_req was never acknowledged", address, offset));
+      return;
+    end
+
+    value = reg_last_read;
+    effect_ns = core_reset_fall_ns + 3 * period_ns;
+    release_ns = core_reset_rise_ns + 3 * period_ns;
+    in_reset = reg_ack_rise_ns >= effect_ns && reg_ack_rise_ns < release_ns;
+    if (value_before == value_after)
+      allowed = $sformatf("%08h", value_before);
+    else
+      allowed = $sformatf("%08h (performed before the reset) or %08h (performed after it)", value_before, value_after);
+    if (in_reset)
+      moment = "in reset";
+    else
+      moment = "out of reset";
+    $display("note %s cycle %0d: read of %03h, rst_n low %0d cycles after reg_req for %0d cycles, acknowledged %s with %08h",
+             test, cycle, address, offset, length, moment, value);
+    if (value !== value_before && value !== value_after)
+      fail($sformatf("read of %03h with rst_n low %0d cycles after reg_req for %0d cycles: %08h, expected %s",
+                     address, offset, length, value, allowed));
+    else if (in_reset && value !== value_before)
+      fail($sformatf("read of %03h with rst_n low %0d cycles after reg_req for %0d cycles: acknowledged in reset with %08h, not the %08h read before the reset",
+                     address, offset, length, value, value_before));
+    if (in_reset && reg_ack_rise_ns > core_reset_fall_ns + CORE_RESET_ACK * reg_period_ns)
+      fail($sformatf("read of %03h with rst_n low %0d cycles after reg_req for %0d cycles: acknowledged in reset %.1f ns after rst_n fell",
+                     address, offset, length, reg_ack_rise_ns - core_reset_fall_ns));
+
+    across_value[{address, value}]++;
+    across_reads[address]++;
+    if (in_reset)
+      across_in_reset[address]++;
+  endtask
+
+  task automatic report_reads_across_reset();
+    foreach (across_value[key])
+      $display("reads of %03h across a core reset: %0d returned %08h", key[43:32], across_value[key], key[31:0]);
+    foreach (across_reads[address]) begin
+      int acknowledged = across_in_reset.exists(address) ? across_in_reset[address] : 0;
+      $display("reads of %03h across a core reset: %0d of %0d acknowledged in reset", address, acknowledged, across_reads[address]);
+      if (acknowledged == 0)
+        fail($sformatf("no read of %03h was acknowledged while the core was in reset, so that case went untested", address));
+    end
   endtask
 
   logic [255:0] feature_table[int];          // feature vectors that edge lines name by number
@@ -639,7 +759,8 @@ module mpe_tile_tb;
     $display("%s: %0d messages sent, %0d without a credit, %0d flits checked, %0d register reads and %0d writes, %0d accesses cut by reset",
              test, sent, extras_sent, flits_seen, reg_reads, reg_writes, reg_aborted);
     if (window_end_cycle > window_begin_cycle && window_begin_cycle >= 0) begin
-      $display("link stall cycles %0d over %0d messages in the steady window", stall_cycles, window_end_sent - window_begin_sent);
+      $display("link stall cycles %0d over %0d messages in the steady window (%s)", stall_cycles, window_end_sent - window_begin_sent,
+               window_section);
       if (test == "workload") begin
         $display("FIGURE edges_per_kcycle %.1f",
                  1000.0 * real'(window_end_sent - window_begin_sent) / real'(window_end_cycle - window_begin_cycle));
@@ -647,6 +768,18 @@ module mpe_tile_tb;
         $display("FIGURE steady_end_ns %.0f", window_end_ns);
       end
     end
+    if (stream_size > 0) begin
+      if (stream_taken < stream_size) begin
+        fail($sformatf("stream %s: %0d of its %0d messages taken", stream_name, stream_taken, stream_size));
+      end else begin
+        $display("stream %s: %0d messages from cycle %0d to %0d, %0d cycles with a message and no credit", stream_name,
+                 stream_taken, stream_first_cycle, stream_last_cycle, stream_stalls);
+        $display("FIGURE edges_per_kcycle_%s %.1f", stream_name,
+                 1000.0 * real'(stream_taken) / real'(stream_last_cycle - stream_first_cycle + 1));
+        $display("FIGURE credit_stall_cycles_%s %0d", stream_name, stream_stalls);
+      end
+    end
+    report_reads_across_reset();
     report_updates();
     if (errors == 0)
       $display("BENCH PASS");
@@ -685,6 +818,8 @@ module mpe_tile_tb;
     int group;
     int alternative;
     logic [9:0] second;
+    int offset;
+    int length;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -835,6 +970,22 @@ module mpe_tile_tb;
           count = $sscanf(line, "%s %h %h %h %h", command, address, data, mask, other);
           check_fields(count, 5, line);
           reg_push(1'b0, address[11:0], data, mask, other);
+        end
+        "stream": begin
+          count = $sscanf(line, "%s %s %d", command, word, number);
+          check_fields(count, 3, line);
+          if (stream_size > 0)
+            fail("a run measures one stream");
+          stream_name = word;
+          stream_size = number;
+          link_kind.push_back(KIND_STREAM);
+          link_gap.push_back(0);
+          link_data.push_back('0);
+        end
+        "read_across_reset": begin
+          count = $sscanf(line, "%s %h %h %h %d %d", command, address, data, other, offset, length);
+          check_fields(count, 6, line);
+          read_across_reset(address[11:0], data, other, offset, length);
         end
         "hold": begin
           count = $sscanf(line, "%s %d", command, number);
