@@ -32,10 +32,10 @@ signoff:
 .PHONY: help ci signoff
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints of each level from its hand-off variant (AGG_VARIANT and
-# TILE_VARIANT, variant grid), with the partition's abstract and Liberty views for each corner.
+# GDS, netlist, parasitics, constraints, abstract and Liberty for each corner of each level, from its
+# hand-off variant (AGG_VARIANT and TILE_VARIANT).
 HANDOFF := $(BUILD)/handoff
-handoff:
+handoff: flow-tile-views
 	for source in mpe_agg/$(AGG_VARIANT) mpe_tile/$(TILE_VARIANT); do \
 	  level=$${source%/*}; \
 	  mkdir -p $(HANDOFF)/$$level && \
@@ -44,6 +44,8 @@ handoff:
 	  done; \
 	done
 	cp $(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT)/mpe_agg.lef $(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT)/mpe_agg_*.lib $(HANDOFF)/mpe_agg/
+	cp $(FLOW_WORK)/results/asap7/mpe_tile/$(TILE_VARIANT)/mpe_tile.lef $(FLOW_WORK)/results/asap7/mpe_tile/$(TILE_VARIANT)/mpe_tile_slow.lib \
+		$(FLOW_WORK)/results/asap7/mpe_tile/$(TILE_VARIANT)/mpe_tile_fast.lib $(HANDOFF)/mpe_tile/
 
 .PHONY: handoff
 

@@ -35,12 +35,18 @@ set register_inputs [get_ports {reg_clk reg_rst_n reg_req reg_we reg_addr[*] reg
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set test_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
+# The tile's timing views are written without driving cells (MPE_VIEWS), which the chip's own buffers
+# replace.
 if {$mode eq "shift"} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  if {![info exists ::env(MPE_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  }
   set_load 10 [all_outputs]
 } else {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $link_inputs $test_inputs]
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $register_inputs
+  if {![info exists ::env(MPE_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $link_inputs $test_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $register_inputs
+  }
   set_load 4 [concat $link_outputs $test_outputs]
   set_load 10 $register_outputs
 }

@@ -36,10 +36,20 @@ AGG_VIEWS_VARIANT ?= base
 flow-agg-views:
 	for corner in slow fast typical; do \
 	  $(ORFS) DESIGN_CONFIG=$(AGG_CONFIG) FLOW_VARIANT=$(AGG_VIEWS_VARIANT) CORNERS=$$corner VIEWS_FROM=$(AGG_VIEWS_FROM) \
+	    VIEWS_OBS_LAYERS="M1 M2 M3 M4 M5 M6" run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# TILE VIEWS
+# The tile's abstract and its Liberty for each sign-off corner, from its hand-off variant, with the
+# partition's views of its own hand-off variant inside.
+flow-tile-views:
+	for corner in slow fast; do \
+	  $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) FLOW_VARIANT=$(TILE_VARIANT) CORNERS=$$corner VIEWS_FROM=6_final \
+	    AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT) \
 	    run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
-.PHONY: flow-agg-gp flow-agg-views
+.PHONY: flow-agg-gp flow-agg-views flow-tile-views
 
 # ECO STAGES
 # Repairs on a routed level as its variant eco, with its own final report and GDS: setup, hold and slew

@@ -30,16 +30,18 @@ write_abstract_lef -bloat_occupied_layers $lef_path
 
 # OBSTRUCTIONS
 # The bloated obstructions span the shapes of each occupied layer, and so change from stage to stage (the
-# routed partition adds layers and reaches closer to the die edge). The abstract covers the whole die on
-# every routing layer of the partition instead, so that the one written after the floorplan, with which
-# the top can start, equals the final one.
+# routed partition adds layers and reaches closer to the die edge). The partition's abstract covers the
+# whole die on each layer of VIEWS_OBS_LAYERS instead, so that the one written after the floorplan, with
+# which the top can start, equals the final one. The top's abstract, written from its final stage alone,
+# keeps the bloated obstructions.
+if {![info exists ::env(VIEWS_OBS_LAYERS)] || $::env(VIEWS_OBS_LAYERS) eq ""} { return }
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 set rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
   [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
 set obs [list "  OBS"]
-foreach layer {M1 M2 M3 M4 M5 M6} {
+foreach layer $::env(VIEWS_OBS_LAYERS) {
   lappend obs "    LAYER $layer ;" "     $rect"
 }
 lappend obs "  END"

@@ -6,9 +6,10 @@ cd "$(dirname "$0")/.."
 out=build/signoff_steps
 source scripts/steps.sh
 cores=${FLOW_CORES:-8}
-# The hand-off variants of both levels, as flow/variants.mk sets them.
-eval "$(sed -n 's/^\(AGG_VARIANT\|TILE_VARIANT\) ?= \([a-z0-9]*\)$/\1=\2/p' flow/variants.mk)"
-[ -n "${AGG_VARIANT:-}" ] && [ -n "${TILE_VARIANT:-}" ] || { echo "signoff: no hand-off variants in flow/variants.mk"; exit 1; }
+# The hand-off variants of both levels, as the sign-off configurations name them.
+AGG_VARIANT=$(sed -n 's/^agg = "\([a-z0-9]*\)"$/\1/p' signoff/handoff.toml)
+TILE_VARIANT=$(sed -n 's/^tile = "\([a-z0-9]*\)"$/\1/p' signoff/handoff.toml)
+[ -n "$AGG_VARIANT" ] && [ -n "$TILE_VARIANT" ] || { echo "signoff: no hand-off variants in signoff/handoff.toml"; exit 1; }
 
 # PARTITION TO GDS AND ITS VIEWS
 # SIGNOFF_REBUILD=0 judges the build that is there: the flow steps are left out and say so. A change of

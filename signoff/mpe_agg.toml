@@ -1,12 +1,12 @@
-include = "signoff/mpe_agg.limits.toml"
+include = ["signoff/mpe_agg.limits.toml", "signoff/handoff.toml"]
 design = "designs/mpe_agg.json"
 
-# The routed partition after the ECO stage's second round (variant eco2, the hand-off variant) by
-# default; -D variant=base judges the flow's own result, -D variant=grid its supply grid rebuilt, -D
-# variant=eco the ECO stage's first round, and -D stage=3_place -D variant=base the placed database.
+# The routed partition's hand-off variant by default; -D variant=base judges the flow's own result, -D
+# variant=grid its supply grid rebuilt, -D variant=eco the ECO stage's first round, and -D stage=3_place
+# -D variant=base the placed database.
 [vars]
 stage = "6_final"
-variant = "eco2"
+variant = "$agg"
 
 [files]
 synth = "build/flow/results/asap7/mpe_agg/base/1_2_yosys.v"

@@ -1,14 +1,12 @@
-include = ["signoff/mpe_tile.limits.toml", "signoff/mpe_tile.bumps.toml"]
+include = ["signoff/mpe_tile.limits.toml", "signoff/mpe_tile.bumps.toml", "signoff/handoff.toml"]
 design = "design.json"
 
-# The routed top after the ECO stage's second round, on the partition's (variant eco2 at both levels, the
-# hand-off variants) by default; -D variant=base judges the flow's own result, -D variant=grid -D agg=grid
-# the fourth pass's levels with their grids rebuilt, -D variant=eco the first round, and -D
-# stage=3_place -D variant=base the placed database.
+# The routed top's hand-off variant on the partition's by default; -D variant=base judges the flow's own
+# result, -D variant=eco2 the second round, -D agg=NAME another partition variant, and -D stage=3_place -D
+# variant=base the placed database.
 [vars]
 stage = "6_final"
-variant = "eco2"
-agg = "eco2"
+variant = "$tile"
 
 [files]
 synth = "build/flow/results/asap7/mpe_tile/base/1_2_yosys.v"
@@ -98,7 +96,7 @@ reason = "register request level, held until the core's done returns, enters clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs*core_done*"]
-reason = "core done level, held until the request falls, enters reg_clk through u_regport.u_sync_done"
+reason = "core done level, held until the request falls (a core reset leaves it alone), enters reg_clk through u_regport.u_sync_done"
 
 [[crossing]]
 scheme = "qualified"
@@ -108,4 +106,4 @@ reason = "access held stable while the request level is high; the core samples i
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs*core_rdata*"]
-reason = "read data held while the done level is high; reg_rdata takes it after the synchronized done"
+reason = "read data held while the done level is high (a core reset leaves it alone, and the next access starts after the done level falls); reg_rdata takes it after the synchronized done"
