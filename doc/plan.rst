@@ -51,7 +51,8 @@ head returns no credit.
 
 - Its node is in the count stage, in the ready queue, or being read back (request sent, data not
   yet captured). This keeps an edge of the next round from joining a sum that has not been read.
-- The ready queue has fewer free entries than the head and the message in the count stage need.
+- The ready queue has fewer free entries than the head and the message in the count stage need,
+  each counted as needing one whether or not it completes its round.
 - Some partition holds no edge credit.
 - A register access takes the count macros in that cycle.
 
@@ -240,8 +241,7 @@ Lane l multiplies weight W[4m+l][j] by x[j] and adds into the FP32 accumulator o
 lane keeps two accumulators (m even and m odd) and alternates between them, so its two-stage
 adder never depends on the result of the cycle before. Each output receives its 16 products in
 order of j. ReLU, rounding to BF16 and four output flits follow. Outputs 0 to 7 are finished after
-cycle 31 and outputs 8 to 15 after cycle 63, so flits 0 and 1 can leave while the second half
-runs.
+cycle 31 and outputs 8 to 15 after cycle 63. The four flits leave in order once all four are in.
 
 WSET is sampled at the start of each node update. A register access to the weights macro takes
 one engine cycle, and the engine waits for it. A register write of the even word of a row is held
@@ -616,10 +616,10 @@ inside the level. Port delays count from the mean clock arrival at the level's r
 The partition port budget comes from the top's wires. The south row's wires run up to about
 300 um from the broadcast register, and the top side of each crossing takes about 45% of the
 period, 0.45 x 1,111 = 500 ps. The rest, 611 ps, is inside the partition, where each port is
-registered next to its pin. The budget is replaced by the measured top-side delay plus margin
-once the top is placed (to be filled from the first top placement). Hold is the harder side,
-because the buses are wide, the wires short and the 5% derate acts on about 450 ps of clock, so
-both sides keep registered boundaries and hold is repaired on the receiving side.
+registered next to its pin. The budget stays at 500 ps, against which the routed top meets setup,
+as does the flat tile. Hold is the harder side, because the buses are wide, the wires short and
+the 5% derate acts on about 450 ps of clock, so both sides keep registered boundaries and hold is
+repaired on the receiving side.
 
 SLVT cells stay under 25% of the cells at each level, and LVT is the main flavour. The logic is
 mapped to LVT alone: with RVT allowed, the mapper put RVT cells on the adder's stage 1 and the
