@@ -62,8 +62,10 @@ under ``model/``.
      - Entries are taken only at P6, by sums that lose their bank or that a younger edge will
        hit. P1 compares with P2 to P6 and the buffer, and P3 selects the adder output, P6, the
        entry or the bank. An entry is written back when its bank is free and can be reused in
-       that cycle.
-     - pipeline model, random, hotnode, buffer
+       that cycle. In random order two waiting sums still stop P1 now and then, and the
+       random-order rate of 0.994 messages per cycle misses the target (``plan.rst``,
+       Accumulation).
+     - pipeline model, random (rate printed, not bounded), hotnode, buffer
    * - R6
      - The 8-cycle bound to the accumulator write did not hold, since write-back had the lowest
        bank priority. A read-back timed from the stage list missed the third of three

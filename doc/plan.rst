@@ -11,9 +11,11 @@ them by a 16x16 BF16 weight matrix, applies ReLU and sends the 16 results back t
 The coefficient is the symmetric degree normalization of a GCN layer ("NDPGNN: near-data
 processing for GNNs", section II-A). It is computed upstream, and the tile only multiplies by it.
 
-The tile is built in ASAP7 with OpenROAD-flow-scripts for a 900 MHz core clock (1.111 ns). It
-sustains one edge message per cycle on evenly spread destinations and one node update per 64
-cycles. We build it on two levels:
+The tile is built in ASAP7 with OpenROAD-flow-scripts for a 900 MHz core clock (1.111 ns). Its
+targets are one edge message per cycle on evenly spread destinations and one node update per 64
+cycles. Evenly spread destinations are all 1,024 nodes in random order, each once in every 1,024
+messages. The tile meets the edge target with the nodes in turn, but in random order it takes
+about 0.99 messages per cycle (Accumulation), a miss that is listed. We build it on two levels:
 
 - ``mpe_agg``, the aggregation partition, hardened once and placed four times as ``u_agg0`` to
   ``u_agg3``. Partition k holds features 4k to 4k+3 of every node.
@@ -195,6 +197,14 @@ use at full rate. The second case is needed because of that entry. Without it, a
 takes the bank of that entry keeps it a cycle longer, the next sum takes a second one, and the
 partition loses an edge cycle (review case S7).
 
+In random order the banks meet at random. A P6 write then loses to a P2 read of its bank about one
+cycle in four and takes an entry, and when a second sum waits at the same time, admission stops
+and with it the partition's credits. The random run measures 993.9 messages per 1,000 cycles on a
+permutation of the 1,024 nodes sent three times, with 19 cycles in which the router holds a message
+and no credit (991.9 to 996.4 over three permutations). This misses the target of one message per
+cycle. Meeting it needs entries beyond the edges in flight, or a reserve that counts only the sums
+that can still lose their bank, and the partition's layout would follow.
+
 Partition input to accumulator write is seven stages, P0 to P6, against the limit of 8 cycles.
 
 Read-back
@@ -266,7 +276,8 @@ Special cases
 -------------
 
 - Hot node. Messages to one node pass the ingress and P3 every second cycle. The throughput
-  target applies to evenly spread destinations.
+  target applies to evenly spread destinations. A stream that comes back to a node within six
+  messages is outside the target, and its rate is free.
 - Round turn. The first edge of a node's next round waits at the ingress until the read-back data
   of the node is captured.
 - Ready queue full. A burst of degree-one nodes against a stalled output link backs up into the
@@ -706,10 +717,14 @@ twelve runs are listed below.
 run            covers
 ============== =====================================================================================
 workload       64 nodes of degree 64 in turn at one message per cycle, so a read-back every 64
-               edges, with no link stall allowed. Prints ``FIGURE edges_per_kcycle``.
+               edges, with no link stall allowed. Prints ``FIGURE edges_per_kcycle`` (nodes in
+               turn).
 updates        degree-one nodes at full rate, the update engine sets the pace. Prints
                ``FIGURE cycles_per_update``.
-random         uniformly random destinations over 96 nodes, stall cycles reported
+random         uniformly random destinations over 96 nodes, stall cycles reported, then the 1,024
+               nodes in random order three times with no round completing. Prints
+               ``FIGURE edges_per_kcycle_random_order`` and the cycles without a credit, and
+               fails only when the stream is not taken whole.
 hotnode        a single hot node, repeats at distances 1 to 9 in one bank and across banks, a hot
                node between others of its bank with the partitions one credit short
 roundturn      round turns, degree-one bursts against a full ready queue, ``in_valid`` without a
@@ -721,7 +736,8 @@ regport        register map, weight set 1 loaded while updates run on set 0, COU
                are pending, a row of the set in use written during updates
 core_reset     core reset alone in mid-traffic, the credits after it, accesses in its first cycle,
                STATUS.READY during the walk, ``in_valid`` during reset and walk, a core reset
-               between the two halves of a weight row
+               between the two halves of a weight row, WEIGHT and CTRL reads with the reset
+               falling 20 to 110 cycles after the request, for 3 to 60 cycles
 reg_reset      register reset alone with accesses in flight, at each phase of an access, links busy
 stress         random nodes, degrees, gaps, hot bursts and output stalls, with router jitter
 arith          FP32 additions at every exponent distance, with ties, sticky bits and cancellation,

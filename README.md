@@ -77,7 +77,8 @@ The SRAM views are abstract and typical-only, so every figure that rests on them
 
 | target (from the specification) | limit | measured | where it comes from |
 |---|---|---|---|
-| edge messages on evenly spread destinations | 1000 per 1,000 cycles | 1000.0, no link stall in 7,552 messages | bench run `workload` |
+| edge messages on evenly spread destinations, nodes in turn | 1000 per 1,000 cycles | 1000.0, no link stall in 7,552 messages | bench run `workload` |
+| edge messages on evenly spread destinations, all 1,024 nodes in random order | 1000 per 1,000 cycles | 993.9, 19 cycles with a message and no credit in 3,072 messages; **missed**, listed in `signoff/pending` | bench run `random` |
 | node updates | one per 64 cycles | 64.00 | bench run `updates` |
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
