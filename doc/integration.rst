@@ -56,8 +56,12 @@ Clock
 planned at about 450 ps from that pin at SS, within a 100 ps window and at most 595 ps. The
 router link delays of 445 ps count from the mean clock arrival at the tile's registers, not from
 the clock pin. The chip's clock tree must therefore reach the tile's clock pin earlier than the
-router's registers by the tile's insertion delay. The measured insertion delay and skew are to
-be filled from the first clock tree (``plan.rst``, Clock distribution).
+router's registers by the tile's insertion delay. The tile's tree is built for a mean clock arrival
+at its registers of 431.2 ps at SS and 262.6 ps at FF. On the last measured top (twelfth pass) the
+latest sink was at 520.3 ps at SS, and the skew over every flop and SRAM clock pin was 121.0 ps at
+SS and 85.0 ps at FF (``plan.rst``, Clock distribution). The mean arrival itself was not
+recorded on that top, and the top laid out after the register block change has not yet been
+measured.
 
 Scan
 ====

@@ -486,17 +486,13 @@ tile        3.0%   21.0 mV                 58 mW
 
 Strap widths and pitches are set in the power-grid scripts. The top's M8 and M9 straps are 2 um wide
 (the widest the deck allows) and 1 um apart, a VSS and a VDD strap every 6 um, so that the mesh
-carries the current from the bumps to the M7 straps with little loss. With straps of 1.6 um every
-20 um, the third pass's routed top dropped 10.4% (VDD) and 8.9% (VSS), worst at the north-west
-corner; with the wider mesh, 3.77% and 3.25%, worst at the north-west count register files and then
-at the partitions' supply nodes. Its M7 straps (every 5.4 um) and M5 straps (every 2.7 um) are
-therefore twice as dense as in the first passes; in trials on the fourth pass's routed top with
-this bump plan, sign-off's drop model read 2.63% and 2.64% with the earlier M5 and M7 pitches and
-1.93% and 1.99% with the denser ones (record "Fifth pass"). The M6 straps stay every 5.4 um,
-since at 2.7 um they would block about a quarter of the strip's M6 tracks. Until the fourth
-pass, each rail was fed at one 2 um point a bump, both rails at the same 36 places, which no bump
-plan can give; the staggered bumps with their pads replace that model. The drop at each level is
-an estimate, because the macro power is assumed; the measured figures are in ``runs/index.rst``.
+carries the current from the bumps to the M7 straps with little loss. With narrower straps (1.6 um
+every 20 um) a routed top dropped about 10% at its north-west corner. Its M7 straps (every 5.4 um)
+and M5 straps (every 2.7 um) are twice as dense as the partition's pitch would give, which took
+sign-off's drop from about 2.6% to under 2% on a routed top. The M6 straps stay every 5.4 um,
+since at 2.7 um they would block about a quarter of the strip's M6 tracks. The drop at each level
+is an estimate, because the macro power is assumed. Sign-off reads 0.43% in the partition (eco2)
+and 1.99% at the top (eco5 of the ninth pass, the last top whose reading counted the partitions).
 
 Clock distribution
 ==================
@@ -526,10 +522,8 @@ must lie in the same window. The latest arrival, 500 ps, leaves 95 ps below the 
 The budget is written for each corner in ``flow/clock_budget.csv``, which the clock checks read. At
 each corner the target is the mean arrival of the top's flops there, and a partition pin's budget is
 that target less the partition's insertion delay at the same corner, read from the partition's Liberty
-view. Until the routed tile was timed flat, the file held the planned 450 ps at SS and 270 ps at FF;
-after the first full pass it held that pass's means (573.8 and 350.1 ps). It now holds the means that
-``make clock-checks`` measured on the routed tile of the third pass (``runs/third-pass.rst``): 431.2 ps
-at SS and 262.6 ps at FF, over 6,655 top flops of ``clk``.
+view. The file holds 431.2 ps at SS and 262.6 ps at FF, means of the top's flops that ``make
+clock-checks`` measured on a routed tile.
 
 The top's tree stage builds to this rule from placement estimates. The partition clock pins stay off
 the tree that the tree builder makes for the top's own registers and, after it, get a branch of their
@@ -537,75 +531,58 @@ own from the clock root (one BUFx12 at the centre of the four pins and one at ea
 buffers up to their budget if they come early. SRAM clock pins hang on a twin of a nearby leaf buffer,
 moved up its branch or delayed until it lies within half a step of the top flops' mean.
 
-==================================== ================== ================== ============================
-clock pin                            SS                 FF                 source
-==================================== ================== ================== ============================
-top flops and the 9 top macro pins   431.2              262.6              mean of the top's flops,
-                                                                           routed tile
-``u_aggk/clk`` budget                431.2 - 250.9      262.6 - 159.3      target less the mid-point of
-                                     = 180.3            = 103.3            the view's clock tree paths
-``u_aggk/clk`` measured              174.6 to 177.1     112.0 to 114.2     routed tile, flat timing
-top flops measured                   371.6 to 543.7     230.6 to 367.5     routed tile, flat timing
-top macro pins measured              385.7 to 441.7     231.5 to 270.1     routed tile, flat timing
-partition banks measured             435.7 to 449.2     270.5 to 279.8     routed tile, flat timing
-==================================== ================== ================== ============================
+=========================================== ============== ============== ====================
+figure                                      SS             FF             limit
+=========================================== ============== ============== ====================
+target, mean of the top's flops             431.2          262.6          ``flow/clock_budget.csv``
+latest sink (insertion delay)               520.3                         595
+skew over every flop and SRAM clock pin     121.0          85.0           100
+partition, bank and SRAM pins less budget   -15.2 to +12.0 within 30      30
+=========================================== ============== ============== ====================
 
-Values are in ps, measured by ``make clock-checks`` on the third pass's routed levels with their
-supply grids rebuilt (variant grid, run record "Fourth pass"), the hand-off variants until the fifth
-pass. Routed whole again by the ECO stage's first round, the top's clock nets took new wires and its
-port registers spread further (port skew 130.6 ps at SS against 99.5 ps, run record "Fifth pass");
-the clock checks have not run on the ECO variants. The partition pins meet their budget
-(3.3 to 5.7 ps early at SS, 8.6 to 10.9 ps late at FF); on the third pass, under the earlier rule
-(the view's maximum clock tree path as the insertion delay), they were 28 to 31 ps late at SS. Register file 3 comes 45.5
-ps before the target at SS. Skew over the flat tile is 172.1 ps at SS and 136.9 ps at FF (limit 100
-ps), almost all of it the spread of the top's own flops behind their clock gates and long-wire buffers,
-on top of the partition's own 71 ps at SS (its view's minimum and maximum clock tree paths, 215.4 and
-286.3 ps); the latest sink is at 578.3 ps, under the 595 ps limit. On the first full pass, whose tree
-balanced the partition pins inside the builder, the latest sink was at 708.8 ps and skew 233.3 ps at
-SS. Figures at macro clock pins are estimates.
+Values are in ps, measured by ``make clock-checks`` on the top's first ECO round of the twelfth pass
+(``runs/twelfth-pass.rst``), whose RTL is that of the freeze. Figures at macro clock pins are
+estimates. The skew at SS misses its limit. Almost all of it is the spread of the top's own flops
+behind their clock gates and long-wire buffers, on top of the partition's own spread of about 70 ps.
 
 The ECO stage at the top mends the tree on the routed parasitics before its timing repairs
 (``flow/eco_scan.tcl``; settings in ``flow/mpe_tile/config.mk``). A clock buffer that drives one
-other buffer and stands more than 30 um off the way between its driver and that buffer is taken out
-(the tree builder put the read-back registers' third level beside their upper rows and fed the lower
-rows over 194 um where 130 um would do). Port registers earlier than the top flops' mean less 35 ps
-at SS move to a chain of delay cells fed from their clock driver, and later ones than the mean plus
-35 ps move up one level of their tree, so that sign-off's port window (5% of the period, 55.6 ps)
-holds. With ``ECO_PARTITION_PINS`` the partition pins are brought to their budget on the routed
-parasitics, and with ``ECO_SRAM_PINS`` the top's SRAM clock pins are brought to the target the same
-way. Its second round at the top (run record "Eighth pass") read port skew of 34.5, 48.0 and
-54.3 ps at SS, TT and FF in sign-off, against 108.8 ps before the clock steps.
+other buffer and stands more than 30 um off the way between its driver and that buffer is taken out,
+since the tree builder can feed a far row of registers over a detour. Port registers earlier than the
+top flops' mean less 35 ps at SS move to a chain of delay cells fed from their clock driver, and later
+ones than the mean plus 35 ps move up one level of their tree, so that sign-off's port window (5% of
+the period, 55.6 ps) holds. With ``ECO_PARTITION_PINS`` the partition pins are brought to their budget
+on the routed parasitics, and with ``ECO_SRAM_PINS`` the top's SRAM clock pins are brought to the
+target the same way.
 
 Nets between the north strip and the middle channel cross the upper partitions, which leave M7 free,
-but the global router takes them round the partitions on M2 to M5 (run record "Ninth pass"), where no
-repeater can stand. With ``ECO_TRUNK_MIN_UM`` the ECO stage routes each such net whose sinks are over
-its slew limit along guides of its own, up to M6 in the driver's row and down M7 in each sink's column
+but the global router takes them round the partitions on M2 to M5, where no repeater can stand. With
+``ECO_TRUNK_MIN_UM`` the ECO stage routes each such net whose sinks are over its slew limit along
+guides of its own, up to M6 in the driver's row and down M7 in each sink's column
 (``flow/trunk.tcl``).
 
 Sign-off judges the port window at every corner, and counts the scan chains' heads and tails among
-the port registers in the functional mode too (their scan input and output paths are timed). On the
-fifth round the chain head ``u_readback/vec_sums[423]`` stood 34.2 ps after the mean at SS but
-55.6 ps after it at FF, behind a long clock wire whose delay shrinks less than a cell's between the
-corners. The port step therefore counts ``scan_in`` and ``scan_out`` with the link ports and judges
-each register at both corners loaded in the session (its late arrival at SS and its early one at FF,
-each against the top flops' mean at that corner). Moving such a register up its tree does not help
-where the wire is the delay: the register's own wire then hangs on the long net above. A late top flop
-(with ``ECO_FLOP_LATE_PS``, 38 ps after the mean at SS) or a late port register instead takes the clock
-from the nearest other leaf within 50 um behind the same clock gate whose flops lie inside the bound,
-at most four flops to a leaf.
+the port registers in the functional mode too (their scan input and output paths are timed). A port
+register behind a long clock wire can sit well inside the window at SS and outside it at FF, because a
+wire's delay shrinks less than a cell's between the corners. The port step therefore counts
+``scan_in`` and ``scan_out`` with the link ports and judges each register at both corners loaded in
+the session (its late arrival at SS and its early one at FF, each against the top flops' mean at that
+corner). Moving such a register up its tree does not help where the wire is the delay, because the
+register's own wire then hangs on the long net above. A late top flop (with ``ECO_FLOP_LATE_PS``, 38 ps
+after the mean at SS) or a late port register instead takes the clock from the nearest other leaf
+within 50 um behind the same clock gate whose flops lie inside the bound, at most four flops to a leaf.
 
-Flat timing reads hold on paths that a partition launches up to 7.3 ps worse than sign-off does with
-the partition's views (fifth round: -1.58 ps at FF in ``shift`` flat, +5.7 ps at sign-off). The top's
-hold repair therefore runs with the partitions' arcs derated early by 0.90 in place of the
-constraints' 0.95 (``ECO_PARTITION_HOLD_DERATE``), which gives those paths about 10 ps more margin; the
-constraints' derate comes back before anything is written.
+Flat timing reads hold on paths that a partition launches a few picoseconds worse than sign-off does
+with the partition's views. The top's hold repair therefore runs with the partitions' arcs derated
+early by 0.90 in place of the constraints' 0.95 (``ECO_PARTITION_HOLD_DERATE``), which gives those
+paths about 10 ps more margin. The constraints' derate comes back before anything is written.
 
 The macros' hold time of about 50 ps comes from the typical view and does not shrink at FF, where
 a flop's clock to output is about 20 ps. Every macro input therefore needs about 45 ps of added
 delay at FF. That is 4 x 138 = 552 inputs per partition and 4 x 144 + 73 = 649 at the top. The
 hold buffers must stay under 10% of standard-cell area at each level, at most 440 um2 in a
-partition whose cells fill the 4,400 um2 of the floorplan. On the routed partition of the first full pass they take
-6.47% (295 of 4,559 um2).
+partition whose cells fill the 4,400 um2 of the floorplan. They take 7.85% of the partition's cell
+area (eco2) and 5.93% of the top's (eco of the twelfth pass).
 
 Timing budgets
 ==============
@@ -767,3 +744,8 @@ partition met setup and hold at global routing, and the top's remaining setup mi
 tree are small enough for timing repair. From now on an RTL change needs a reason from a report, a
 review or a failing test, written in its commit. The outline that goes with the freeze is the
 square tile of 316.832 x 316.832 um derived under Floorplan.
+
+One change has been made since, in the register block alone (commit fb1c5ab), for a failing bench
+case: a read whose core reset fell after the core had performed it was acknowledged with 0. The
+request synchronizer, the done level and the read data now lie outside the core reset. The
+partition's RTL is unchanged, and the top was laid out again from synthesis.

@@ -220,12 +220,18 @@ Other targets:
     make flow-agg-grid, make flow-tile-grid   the ECO stage's supply-grid rebuild alone (variant grid),
                         which routes nothing
     make flow-agg-views the partition's abstract and Liberty views, one session a corner
+    make flow-tile-views the tile's abstract and Liberty views at SS and FF, from its hand-off variant
     make signoff        both levels to GDS from a clean checkout, the sign-off command on both, and the
                         own checks (several hours); SIGNOFF_REBUILD=0 judges the build that is there,
                         SIGNOFF_CORES sets the cores of each sign-off run, SIGNOFF_RECORD=1 writes the
                         runs' figures to runs/signoff.csv
-    make handoff        GDS, netlist, SPEF, SDC and database of both levels' hand-off variants
-                        (AGG_VARIANT eco2, TILE_VARIANT eco), with the partition's LEF and Liberty, in build/handoff
+    make handoff        GDS, netlist, SPEF, SDC, database, abstract (LEF) and Liberty for each corner of
+                        both levels' hand-off variants, in build/handoff
+
+The hand-off variants (partition eco2, top eco) are named once, in `signoff/handoff.toml`, which both
+sign-off configurations include and make reads: `signoff run signoff/mpe_tile.toml` without `-D` judges
+the hand-off, and `-D variant=NAME`, `-D agg=NAME` (or `AGG_VARIANT` and `TILE_VARIANT` on make's command
+line) judge another.
 
 Own checks, each with a `-bad` target that passes only when the check fails on a spoiled input:
 
