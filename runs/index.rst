@@ -646,6 +646,31 @@ level's utilization (cells and macros over the core).
      - not converged
      - 128 new cells
      - `twelfth-pass.rst`
+   * - thirteenth pass, register block change, partition rebuilt
+     - mpe_agg
+     - commit fb1c5ab (partition RTL of the freeze)
+     - make flow-agg-finish from a clean checkout (10 threads, 82 min), views, ECO round eco (6 threads),
+       each marker for marker as in the twelfth pass; the second round (eco2) was in its route when the
+       pass ended
+     - not read
+     - not read
+     - not read
+     - none
+     - 0 (base, eco)
+     - as in the twelfth pass
+     - `thirteenth-pass.rst`
+   * - thirteenth pass, mpe_tile, variant base (register block changed)
+     - mpe_tile
+     - commit fb1c5ab
+     - flow from synthesis at 8 threads; global route repaired to setup -7.4 ps (estimated); detailed
+       route clean after seven passes (12,688, 1,613, 1,268, 36, 1, 1, 0); final report: setup +2.05 ps, 16 hold violations; not read by sign-off
+     - +2.05 (flow, final)
+     - 0 (flow, final)
+     - 16 violations (flow, final)
+     - none
+     - 0
+     - not read
+     - `thirteenth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.
