@@ -34,36 +34,40 @@ write_abstract_lef -bloat_occupied_layers $lef_path
 # whole die on each layer of VIEWS_OBS_LAYERS instead, so that the one written after the floorplan, with
 # which the top can start, equals the final one. The top's abstract, written from its final stage alone,
 # keeps the bloated obstructions.
-if {![info exists ::env(VIEWS_OBS_LAYERS)] || $::env(VIEWS_OBS_LAYERS) eq ""} { return }
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set units [$block getDbUnitsPerMicron]
-set rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
-  [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
-set obs [list "  OBS"]
-foreach layer $::env(VIEWS_OBS_LAYERS) {
-  lappend obs "    LAYER $layer ;" "     $rect"
-}
-lappend obs "  END"
-set file [open $lef_path]
-set lines [split [read $file] "\n"]
-close $file
-set out {}
-set inside 0
-set replaced 0
-foreach line $lines {
-  if {$line eq "  OBS"} {
-    if {$replaced} { error "Views: $lef_path has more than one OBS block" }
-    set inside 1
-    set replaced 1
-    lappend out {*}$obs
-  } elseif {$inside} {
-    if {$line eq "  END"} { set inside 0 }
-  } else {
-    lappend out $line
+proc replace_obstructions {lef_path layers} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set units [$block getDbUnitsPerMicron]
+  set rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+    [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+  set obs [list "  OBS"]
+  foreach layer $layers {
+    lappend obs "    LAYER $layer ;" "     $rect"
   }
+  lappend obs "  END"
+  set file [open $lef_path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set out {}
+  set inside 0
+  set replaced 0
+  foreach line $lines {
+    if {$line eq "  OBS"} {
+      if {$replaced} { error "Views: $lef_path has more than one OBS block" }
+      set inside 1
+      set replaced 1
+      lappend out {*}$obs
+    } elseif {$inside} {
+      if {$line eq "  END"} { set inside 0 }
+    } else {
+      lappend out $line
+    }
+  }
+  if {!$replaced || $inside} { error "Views: no complete OBS block in $lef_path" }
+  set file [open $lef_path w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
 }
-if {!$replaced || $inside} { error "Views: no complete OBS block in $lef_path" }
-set file [open $lef_path w]
-puts -nonewline $file [join $out "\n"]
-close $file
+if {[info exists ::env(VIEWS_OBS_LAYERS)] && $::env(VIEWS_OBS_LAYERS) ne ""} {
+  replace_obstructions $lef_path $::env(VIEWS_OBS_LAYERS)
+}
