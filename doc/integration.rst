@@ -56,12 +56,15 @@ Clock
 planned at about 450 ps from that pin at SS, within a 100 ps window and at most 595 ps. The
 router link delays of 445 ps count from the mean clock arrival at the tile's registers, not from
 the clock pin. The chip's clock tree must therefore reach the tile's clock pin earlier than the
-router's registers by the tile's insertion delay. The tile's tree is built for a mean clock arrival
-at its registers of 431.2 ps at SS and 262.6 ps at FF. On the last measured top (twelfth pass) the
-latest sink was at 520.3 ps at SS, and the skew over every flop and SRAM clock pin was 121.0 ps at
-SS and 85.0 ps at FF (``plan.rst``, Clock distribution). The mean arrival itself was not
-recorded on that top, and the top laid out after the register block change has not yet been
-measured.
+router's registers by the tile's insertion delay.
+
+On the hand-off, flat timing of the tile (``make clock-checks``, ``clk`` driven by a BUFx4 as the
+constraints assume, 5% OCV) puts the mean clock arrival at the tile's own registers (6,654 flops of
+``clk``) at 441.6 ps at SS and 262.2 ps at FF. Over every flop and SRAM clock pin of the flat tile
+the latest arrival is 522.1 ps at SS and 317.6 ps at FF, and the skew is 104.7 ps at SS and 65.5 ps
+at FF. The tile's Liberty views are written without a driving cell on ``clk``, which the chip's
+own buffer replaces. The BUFx4 accounts for about 50 ps of the figures above at SS: in one session
+at SS, the latest flop's clock arrives 471.7 ps after the pin without it and 522.1 ps with it.
 
 Scan
 ====
@@ -100,5 +103,7 @@ Estimates
 The 21 SRAMs are kit abstracts with one typical Liberty view each. Every figure that rests on
 them is an estimate and is marked so where it is reported: timing through macro pins, clock
 latency at macro clock pins, macro power, total power and IR drop. The tile's hand-off Liberty
-model has only arcs between ports and registers, which pass through no macro, while its power
-figures include the macros.
+views (SS and FF) hold timing alone, no power figures: the setup and hold checks and the
+clock-to-output arcs of its ports, and the minimum and maximum clock tree paths of ``clk`` and
+``reg_clk``. They are written with the SRAMs' typical views loaded, so they are estimates wherever
+a port's path or the clock tree reaches an SRAM.

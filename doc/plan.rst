@@ -492,7 +492,8 @@ and M5 straps (every 2.7 um) are twice as dense as the partition's pitch would g
 sign-off's drop from about 2.6% to under 2% on a routed top. The M6 straps stay every 5.4 um,
 since at 2.7 um they would block about a quarter of the strip's M6 tracks. The drop at each level
 is an estimate, because the macro power is assumed. Sign-off reads 0.43% in the partition (eco2)
-and 1.99% at the top (eco5 of the ninth pass, the last top whose reading counted the partitions).
+and 1.99% at the top (VSS; VDD 1.93%), on the hand-off of the fourteenth pass with the partitions'
+power counted.
 
 Clock distribution
 ==================
@@ -535,15 +536,20 @@ moved up its branch or delayed until it lies within half a step of the top flops
 figure                                      SS             FF             limit
 =========================================== ============== ============== ====================
 target, mean of the top's flops             431.2          262.6          ``flow/clock_budget.csv``
-latest sink (insertion delay)               520.3                         595
-skew over every flop and SRAM clock pin     121.0          85.0           100
-partition, bank and SRAM pins less budget   -15.2 to +12.0 within 30      30
+measured mean of the top's flops            441.6          262.2
+latest sink (insertion delay)               522.1          317.6          595
+skew over every flop and SRAM clock pin     104.7          65.5           100
+partition, bank and SRAM pins less budget   +2.4 to +30.8  +6.0 to +16.3  30
 =========================================== ============== ============== ====================
 
-Values are in ps, measured by ``make clock-checks`` on the top's first ECO round of the twelfth pass
-(``runs/twelfth-pass.rst``), whose RTL is that of the freeze. Figures at macro clock pins are
-estimates. The skew at SS misses its limit. Almost all of it is the spread of the top's own flops
-behind their clock gates and long-wire buffers, on top of the partition's own spread of about 70 ps.
+Values are in ps, measured by ``make clock-checks`` on the hand-off, the top's first ECO round of
+the fourteenth pass (``runs/fourteenth-pass.rst``). Figures at macro clock pins are estimates. At
+SS the skew misses its limit by 4.7 ps, and the write clock pins of count register files 0 and 1
+lie 30.8 and 30.1 ps after the target, 0.8 and 0.1 ps over. The top flops' mean lies 10.4 ps after
+the table's target there, while the ECO stage brings the SRAM pins to the mean of its own session;
+against the measured mean those two pins lie about 20 ps late. The skew is the spread of the top's
+own flops behind their clock gates and long-wire buffers (385.2 to 489.8 ps at SS), on top of the
+partition's own spread of about 70 ps.
 
 The ECO stage at the top mends the tree on the routed parasitics before its timing repairs
 (``flow/eco_scan.tcl``; settings in ``flow/mpe_tile/config.mk``). A clock buffer that drives one
@@ -582,7 +588,7 @@ a flop's clock to output is about 20 ps. Every macro input therefore needs about
 delay at FF. That is 4 x 138 = 552 inputs per partition and 4 x 144 + 73 = 649 at the top. The
 hold buffers must stay under 10% of standard-cell area at each level, at most 440 um2 in a
 partition whose cells fill the 4,400 um2 of the floorplan. They take 7.85% of the partition's cell
-area (eco2) and 5.93% of the top's (eco of the twelfth pass).
+area (eco2) and 6.08% of the top's (eco of the fourteenth pass).
 
 Timing budgets
 ==============

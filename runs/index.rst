@@ -671,6 +671,31 @@ level's utilization (cells and macros over the core).
      - 0
      - not read
      - `thirteenth-pass.rst`
+   * - fourteenth pass, mpe_agg, variant eco2 (hand-off)
+     - mpe_agg
+     - commit fb1c5ab (partition RTL of the freeze)
+     - second ECO round's report and GDS on the thirteenth pass's routed database (12,416, 2,036,
+       1,582, 32, 1, 1, 0 markers); views one corner a session; sign-off with ``--record``: SIGNOFF PASS
+     - +10.98
+     - 0
+     - +4.57
+     - none
+     - 0
+     - 4,653 um2 (sign-off), 53.7%
+     - `fourteenth-pass.rst`
+   * - fourteenth pass, mpe_tile, variant eco (hand-off)
+     - mpe_tile
+     - commit fb1c5ab
+     - first ECO round on the thirteenth pass's base, routed whole (15,161, 1,644, 1,076, 35, 1, 1, 0
+       markers; 165 min at 8 threads); sign-off with ``--record``: SIGNOFF FAIL, 27 passed, ``clocks``
+       failed (clock slew 98.9 ps on 2 pins), ``electrical`` open (data slew 0.480 ns on 16 pins)
+     - +18.38
+     - 0
+     - +3.33
+     - none
+     - 0
+     - 5,850 um2 (sign-off)
+     - `fourteenth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

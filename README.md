@@ -11,11 +11,11 @@ count register files and one 128x64 weight RAM).
 
 ![Routed tile](doc/layout.png)
 
-The routed tile of the twelfth pass's top, its first ECO round (run "twelfth pass, mpe_tile, variant
-eco" in `runs/index.rst`, 316.8 x 316.8 um), laid out from the RTL of the freeze: the four partitions
-are the dark squares, with the four count register files (west) and the weight RAM (east) in the north
-strip. Colored cells are the top's units: update engine purple, ingress pink, ready queue blue, egress
-orange, broadcast green, counting red, read-back brown, register block cyan and register port olive;
+The routed tile of the hand-off, the top's first ECO round of the fourteenth pass (run "fourteenth
+pass, mpe_tile, variant eco" in `runs/index.rst`, 316.8 x 316.8 um): the four partitions are the dark
+squares, with the four count register files (west) and the weight RAM (east) in the north strip.
+Colored cells are the top's units: update engine purple, ingress pink, ready queue blue, egress
+orange, counting green, broadcast red, read-back brown, register block cyan and register port olive;
 the picture is drawn by `make picture` (`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`)
 from the top's final database, which prints the legend it used.
 
@@ -25,11 +25,12 @@ The RTL was frozen at commit fe59803 (`doc/plan.rst`, RTL freeze). Since then th
 has changed (commit fb1c5ab), because a read whose core reset fell after the core had performed it was
 acknowledged with 0; the partition's RTL is unchanged. The bench, coverage and mutant figures below come
 from `signoff run signoff/mpe_tile.toml --only design,bench,coverage,mutants` on commit 335c739, whose
-RTL and bench are those of the head. The layout figures come from the twelfth pass (`runs/twelfth-pass.rst`),
-a rebuild from a clean checkout of commit 6e803b1: the partition's are those of the current RTL, but
-the top's were laid out from the RTL of the freeze, before the register block change. The top has not
-yet been laid out again (thirteenth pass, `runs/thirteenth-pass.rst`). The SRAM views are abstract and
-typical-only, so every figure that rests on them is an estimate.
+RTL and bench are those of the head, and were read again by both whole sign-off runs of the fourteenth
+pass. The layout figures come from the fourteenth pass (`runs/fourteenth-pass.rst`): the partition's
+eco2 and the top's first ECO round (eco), laid out from the head's RTL in the thirteenth and fourteenth
+passes on one build, with flow stages that are unchanged at the head except for the views (commit
+185b280), and judged whole by `signoff run ... --record` on both levels at that commit. The SRAM views are abstract and typical-only, so every figure that rests on them is an
+estimate.
 
 | target (from the specification) | limit | measured | where it comes from |
 |---|---|---|---|
@@ -39,20 +40,20 @@ typical-only, so every figure that rests on them is an estimate.
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
 | setup and hold, routed partition, every corner and mode, 5% OCV | no negative slack | eco2: setup +11.0 ps (SS), hold +4.6 ps (FF), both modes; SIGNOFF PASS | sign-off `slack`, partition |
-| setup and hold, routed top, every corner and mode | no negative slack | eco (RTL of the freeze): setup +12.9 ps (SS), hold +4.7 ps (FF, both modes) | sign-off `slack`, top |
-| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | eco (RTL of the freeze): every session passes, setup +12.91 ps, hold +4.66 ps (FF, func), +3.03 ps (FF, shift) | `make flat-timing` |
-| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | eco (RTL of the freeze): 520.3 ps; skew 121.0 ps at SS, **missed**, 85.0 ps at FF; every partition pin, partition bank and SRAM pin within its budget (-15.2 to +12.0 ps at SS) | `make clock-checks` |
-| port skew at port registers | 55.55 ps | eco (RTL of the freeze): 48.2, 37.6 and 44.5 ps at SS, TT and FF | sign-off `clocks`, top |
+| setup and hold, routed top, every corner and mode | no negative slack | eco: setup +18.4 ps (SS), hold +3.3 ps (FF, both modes) | sign-off `slack`, top |
+| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | eco: every session passes, setup +15.96 ps, hold +3.33 ps (FF, both modes) | `make flat-timing` |
+| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | eco: 522.1 ps; skew 104.7 ps at SS, **missed**, 65.5 ps at FF; count register file 0 and 1 write clock pins +30.8 and +30.1 ps at SS, **missed**; every other partition pin, bank and SRAM pin within its budget (+2.4 to +29.3 ps at SS, +6.0 to +16.3 ps at FF) | `make clock-checks` |
+| port skew at port registers | 55.55 ps | eco: 39.5, 32.7 and 30.6 ps at SS, TT and FF | sign-off `clocks`, top |
 | partition utilization | 52% | 53.7% (eco2) | `make check-layout-agg` |
 | tile outline | square | 316.832 x 316.832 um | `doc/plan.rst`, Floorplan; `make check-layout-tile` |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.43% (eco2); top: the last reading that counted the partitions is 1.99% (VSS) on the ninth pass's eco5; the twelfth pass's eco read 1.98% without the partitions' power, too low; estimates | sign-off `ir` |
-| power, workload | none | partition 26.8 mW (eco2); tile 145.4 mW on the ninth pass's eco5; estimates | sign-off `power` |
-| hold buffers | under 10% of cell area | partition 7.85% (eco2), top 5.93% (eco, RTL of the freeze) | `make check-layout-agg`, `make check-layout-tile` |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.43% (eco2); top 1.99% (VSS) and 1.93% (VDD) with the partitions' power counted (eco); estimates | sign-off `ir` |
+| power, workload | none | partition 26.8 mW (eco2); tile 145.3 mW (eco, each partition counted at its own run's 26.8 mW); estimates | sign-off `power` |
+| hold buffers | under 10% of cell area | partition 7.85% (eco2), top 6.08% (eco) | `make check-layout-agg`, `make check-layout-tile` |
 | SLVT share | at most 25% | 0% at both levels | `make check-layout-agg`, `make check-layout-tile` |
 | reserved M6 tracks | one in three free | partition: no wire on them | `make check-layout-agg` |
-| DRC, LVS, routing | clean | partition eco2 and top eco (RTL of the freeze) clean (DRC deck of 258 rules, on 205 of 1,024 sampled windows at the top) | sign-off `drc`, `lvs`, `routing` |
-| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes; top eco (RTL of the freeze): data slew 572 ps on 13 pins at SS, **missed**; clock slew 44.0 ps | sign-off `electrical`, `clocks` |
-| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,379 scan flops, all shift through the routed tile (eco, RTL of the freeze) | `make scan-shift` |
+| DRC, LVS, routing | clean | partition eco2 and top eco clean (DRC deck of 258 rules, on 205 of 1,024 sampled windows at the top) | sign-off `drc`, `lvs`, `routing` |
+| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes; top eco: data slew 480 ps on 16 pins at SS (13 at TT and FF), **missed**; clock slew 98.9 ps at TT on 2 of 6,783 clock pins, **missed** | sign-off `electrical`, `clocks` |
+| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,378 scan flops, all shift through the routed tile (eco) | `make scan-shift` |
 | mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit; the partition's two proved to change no output of the partition under the rules of its ports, and those rules proved on the top units that drive the ports, with one joining step argued (`runs/twelfth-pass.rst`) | sign-off `mutants`; `make formal-mutants` |
 | coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
 | four-state run after reset | no unknown control output | pass | `make xcheck` |
@@ -61,14 +62,13 @@ The figures of earlier layouts stand in `runs/index.rst` and the run records.
 
 ## What is closed and what is open
 
-The partition is signed off: `signoff run signoff/mpe_agg.toml` on its hand-off variant eco2 ended
-SIGNOFF PASS (28 checks, setup +11.0 ps, hold +4.6 ps, 26.8 mW) on the twelfth pass's rebuild, and its
-RTL has not changed since. The top is not signed off. Its last layout (the twelfth pass's eco) was laid
-out from the RTL of the freeze and ended SIGNOFF FAIL there, with 27 checks passed, `electrical` open
-(data slew) and `levels` and `record` failed because the partition's own run had not yet judged the
-rebuilt GDS. The register block change needs a new layout of the top, which `make signoff` builds from
-synthesis; the thirteenth pass routed the top's flow result clean (setup +2.05 ps and 16 hold
-violations in the flow's final report), and its ECO round and the sign-off runs are still to be made.
+The partition is signed off: `signoff run signoff/mpe_agg.toml --record` on its hand-off variant eco2
+ended SIGNOFF PASS (27 checks passed, setup +11.0 ps, hold +4.6 ps, 26.8 mW) in the fourteenth pass.
+The top is not signed off: `signoff run signoff/mpe_tile.toml --record` on its hand-off variant eco,
+laid out from the head's RTL, ended SIGNOFF FAIL with 27 checks passed, `electrical` open (data slew,
+listed in `signoff/pending`) and `clocks` failed (clock slew on two pins, a miss first seen in this run
+and listed in `signoff/pending` since). Its levels and record checks pass against the partition's own
+run on the same build.
 
 Closed:
 
@@ -76,28 +76,36 @@ Closed:
   goal and the edge goal with the nodes in turn; mutant and coverage bars on the head's RTL; both
   Murphi models; the four-state run.
 - A register read across a core reset: the acknowledge carries the data of the performance that it
-  reports, for every placement of the reset in the bench's 118 cases (run `core_reset`).
+  reports, for every placement of the reset in the bench's 118 cases (run `core_reset`), and the top
+  is laid out and judged with that register block.
 - The partition, signed off on variant eco2 (its layout check passes too).
-- The hand-off collects the tile's abstract and its Liberty at SS and FF (`make flow-tile-views`, not
-  yet run on a layout of the head's RTL) beside the partition's; the hand-off variants are named once,
-  in `signoff/handoff.toml`, so `signoff run` without `-D` judges the hand-off.
+- The top's layout of the head's RTL: routed clean, setup and hold met at sign-off and in flat timing
+  in every session, scan shift through all 25 chains, layout check, IR drop (1.99%) and power with the
+  partitions counted, LVS and the levels check against the partition's own run.
+- The hand-off views: `make handoff` collects GDS, netlist, SPEF, SDC, database, abstract and Liberty
+  (SS and FF, and TT for the partition) of both levels; the hand-off variants are named once, in
+  `signoff/handoff.toml`, so `signoff run` without `-D` judges the hand-off.
 - The top's five surviving mutants and the partition's two, proved as described in the table
   (`make formal-mutants`, in CI). Each own check fails on its bad input in `tests/cases/` or its `-bad`
   target.
 
 Open, largest first:
 
-- The top's layout of the head's RTL, its sign-off at both levels and flat, and `make signoff` end to
-  end: not done. Every top figure above is of the RTL of the freeze.
+- Top data slew: 16 pins over 320 ps at SS (13 at TT and FF), worst 480 ps, most on register block
+  nets that already run on M7 over the partitions, where no repeater can stand (`signoff/pending`).
+- Top clock slew: 98.9 ps at TT against 60 ps on 2 clock pins; the worst is the reset flop of
+  partition 3 in the channel between the partitions, clocked from a north-strip buffer 141 um away
+  (`signoff/pending`).
+- Flat clock checks at SS: skew 104.7 ps against 100 ps, and two count register file write clock pins
+  0.8 and 0.1 ps over their 30 ps budget; the ECO stage aims the SRAM pins at its session's mean, not
+  at the budget table's target, which the flat tile's mean exceeds by 10.4 ps.
 - Edge rate on evenly spread destinations in random order: 993.9 messages per 1,000 cycles against
   1,000 (`signoff/pending`), from the partition's entry reserve (`doc/plan.rst`, Accumulation).
-- Top data slew on the last layout: 13 pins over 320 ps at SS, worst 572 ps, on register block and
-  broadcast nets that already run on M7 over the partitions, where no repeater can stand.
-- Top clock skew over the flat tile at SS on the last layout: 121.0 ps against 100 ps (85.0 ps at FF).
-- The top's `levels` and `record`, and its power and IR drop with the partitions counted, wait on a top
-  layout judged after the partition's own run on the same build.
+- `make signoff` end to end from a clean checkout with the top passing: not run (the top does not
+  pass; its steps were run one by one on one build in the thirteenth and fourteenth passes).
 - Routing only the changed nets in the ECO stage (DRT-1231 on a scan pin of an unchanged cell, cause
-  not found), so every ECO round routes its level whole.
+  not found), so every ECO round routes its level whole (about 2 h 20 min of detailed route at the
+  top on this machine).
 
 ## Layout of the repository
 
