@@ -95,6 +95,25 @@ flow-tile-eco2: $(TILE_ECO2)/6_final.gds
 $(TILE_ECO2)/6_final.gds: $(TILE_ECO)/6_final.gds $(abspath flow/eco_scan.tcl) $(abspath flow/routed_load.tcl)
 	$(call ECO_STEPS,$(TILE_CONFIG),$(TILE_ECO),$(TILE_ECO2),ECO_SPEF=$(TILE_ECO)/6_final.spef AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT))
 
+# CLOCK MEND (variant mend) on the top's first ECO round, on its routed database: a buffer halfway along
+# the clock wire of partition 3's reset flop, in the vertical channel, with only its two nets routed
+# (flow/clock_mend.tcl). Not part of the hand-off: in the fourteenth pass a run of the same steps ended
+# the router's first pass with 474 markers, mostly M1 and M2 spacing across the die, and was stopped.
+TILE_MEND := $(FLOW_WORK)/results/asap7/mpe_tile/mend
+flow-tile-mend: $(TILE_MEND)/6_final.gds
+
+$(TILE_MEND)/6_final.gds: $(TILE_ECO)/6_final.gds $(abspath flow/clock_mend.tcl) $(abspath flow/routed_load.tcl)
+	mkdir -p $(TILE_MEND)
+	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) FLOW_VARIANT=mend ECO_FROM=$(TILE_ECO) \
+		AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT) MEND_CLOCK_SINK="agg_rst_n*3*_DFF_P_" \
+		MEND_CHANNEL="u_agg0 u_agg1" MEND_BUFFER=BUFx12f_ASAP7_75t_L \
+		run RUN_SCRIPT=$(abspath flow/clock_mend.tcl) RUN_LOG_NAME_STEM=5_eco
+	cp $(TILE_MEND)/6_1_fill.sdc $(TILE_MEND)/6_final.sdc
+	$(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) FLOW_VARIANT=mend AGG_RESULTS=$(FLOW_WORK)/results/asap7/mpe_agg/$(AGG_VARIANT) \
+		do-6_report do-gds
+
+.PHONY: flow-tile-mend
+
 # Further rounds at the top, each on the round before and its extraction, with the clock steps of the
 # stage (detours taken out, port registers brought into their window, partition pins onto their budget)
 # ahead of its repairs: eco3 on eco2, eco4 on eco3, eco5 on eco4, the first with the slow nets routed

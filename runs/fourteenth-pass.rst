@@ -94,6 +94,34 @@ are written without driving cells. In one session at SS the latest flop's clock 
 without the BUFx4 that the constraints put on ``clk`` and at 522.1 ps with it, which is the flat
 figure.
 
+Clock mend on the routed database
+---------------------------------
+
+A buffer halfway along the clock wire of ``agg_rst_n[3]$_DFF_P_`` should halve the wire that the
+clock slew comes from, and only two nets change, so it was tried as a scripted ECO on the routed eco
+(``flow/clock_mend.tcl``, ``make flow-tile-mend``): fillers out and every cell locked, a
+BUFx12f at (157.95, 204.12) um in the vertical channel, the old clock net's wire destroyed, an
+incremental global route, the guides of every net that keeps its wires cleared, so that only
+``clknet_3_4__leaf_clk_regs`` and the new net are routed. A first version of the script, with the
+same steps but without the stage's input checks, ran at 8 threads outside the make rule; its
+router's first pass ended after 45 min with::
+
+   [INFO DRT-0199]   Number of violations = 474.
+   Viol/Layer          M1     M2     M3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     12      0      1      0
+   EOL                  0      0      0      1      0      0      0      0
+   Metal Spacing      177    240      0      1      0      0      0      0
+   Recheck              0      0      0      8      0      4      0      0
+   Short                0      1      4      0      3     15      0      1
+   eolKeepOut           0      3      0      3      0      0      0      0
+
+The markers grew steadily as the pass walked the die (98 at 20%, 276 at 60%), so they are not where
+the two nets run: the router finds M1 and M2 spacing between wires that it kept and passed clean
+before. The run was stopped in its second pass; ``make flow-tile-mend`` itself (the committed stage,
+6 threads, beside it) was stopped at 10% of its first pass. The cause of these markers
+is not found. They are the same class as the tenth round's incremental route, which held at about
+3,200 markers, mostly M1 and M2 spacing.
+
 Next
 ----
 

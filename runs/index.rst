@@ -696,6 +696,18 @@ level's utilization (cells and macros over the core).
      - 0
      - 5,850 um2 (sign-off)
      - `fourteenth-pass.rst`
+   * - fourteenth pass, mpe_tile, variant mend (clock mend on eco, stopped)
+     - mpe_tile
+     - commit fb1c5ab
+     - one clock buffer added on the routed eco and two nets routed alone; the router's first pass
+       ended with 474 markers (417 M1 and M2 spacing), stopped in its second pass
+     - not read
+     - not read
+     - not read
+     - none
+     - 474 (first pass)
+     - not read
+     - `fourteenth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

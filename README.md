@@ -67,8 +67,8 @@ ended SIGNOFF PASS (27 checks passed, setup +11.0 ps, hold +4.6 ps, 26.8 mW) in 
 The top is not signed off: `signoff run signoff/mpe_tile.toml --record` on its hand-off variant eco,
 laid out from the head's RTL, ended SIGNOFF FAIL with 27 checks passed, `electrical` open (data slew,
 listed in `signoff/pending`) and `clocks` failed (clock slew on two pins, a miss first seen in this run
-and listed in `signoff/pending` since). Its levels and record checks pass against the partition's own
-run on the same build.
+and listed in `signoff/pending` since). Its levels check passes against the partition's own run on the
+same build, and both runs wrote their figures to `runs/signoff.csv`.
 
 Closed:
 
@@ -103,9 +103,11 @@ Open, largest first:
   1,000 (`signoff/pending`), from the partition's entry reserve (`doc/plan.rst`, Accumulation).
 - `make signoff` end to end from a clean checkout with the top passing: not run (the top does not
   pass; its steps were run one by one on one build in the thirteenth and fourteenth passes).
-- Routing only the changed nets in the ECO stage (DRT-1231 on a scan pin of an unchanged cell, cause
-  not found), so every ECO round routes its level whole (about 2 h 20 min of detailed route at the
-  top on this machine).
+- Routing only the changed nets on a routed database: the ECO stage's incremental route stopped on
+  DRT-1231 (a scan pin of an unchanged cell, cause not found), and a clock mend that reroutes two nets
+  alone (`make flow-tile-mend`) ended the router's first pass with 474 markers, mostly M1 and M2
+  spacing across the die, and was stopped. Every ECO round therefore routes its level whole (about
+  2 h 20 min of detailed route at the top on this machine).
 
 ## Layout of the repository
 
@@ -158,6 +160,9 @@ Other targets:
                         the further rounds, each on the one before (eco5 the ninth pass's hand-off), and
                         flow-tile-eco8 and flow-tile-eco9 two more on eco5; make flow-tile-eco10c mends
                         eco9 on its routed database, routing only the nets that it changes
+    make flow-tile-mend a clock buffer halfway along the clock wire of partition 3's reset flop on the
+                        routed eco, routing only its two nets (variant mend); stopped in its first
+                        routing pass, not part of make signoff
     make flow-tile-balance, make flow-tile-balanced   the top's clock leaves balanced on the routed
                         parasitics of its first ECO round (variant balance, not routed), then the ECO
                         stage on it (variant balanced); not part of make signoff
