@@ -177,6 +177,15 @@ Other targets:
     make handoff        GDS, netlist, SPEF, SDC, database, abstract (LEF) and Liberty for each corner of
                         both levels' hand-off variants, in build/handoff
 
+Rounds and stages that the hand-off no longer needs stay in the tree: the top's eco2 to eco6, eco8,
+eco9 and eco10c, the balance, balanced and grid variants, and the clock mend. CI runs none of them,
+and `make signoff` builds only the rounds up to the hand-off variants (the partition's eco and eco2,
+the top's eco). Each reads the current ECO stage, which has changed since most of them ran, so a
+round repeats its record only at the commit of the stage it was made with, which its run record
+names: eco3 and eco4 at 888ce58, eco5 and eco6 at 746621f, eco8 at 7f97a57, eco9 at 779d66c, eco10c at
+fa2d4e2, the top's eco2 of the twelfth pass at 6e803b1, the balance stage at 8bfb1fc and the balanced
+round at 63990ac, the grid variants at cd942e9, the clock mend at 2377170.
+
 The hand-off variants (partition eco2, top eco) are named once, in `signoff/handoff.toml`, which both
 sign-off configurations include and make reads: `signoff run signoff/mpe_tile.toml` without `-D` judges
 the hand-off, and `-D variant=NAME`, `-D agg=NAME` (or `AGG_VARIANT` and `TILE_VARIANT` on make's command
