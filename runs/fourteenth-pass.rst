@@ -56,8 +56,9 @@ Two checks miss:
   between the partitions, and hangs on the net of ``clkbuf_3_4__f_clk_regs`` at (164.3, 274.9) um
   in the north strip, about 141 um away; the same net feeds two of the stage's delay cells. The stage had seen
   66.4 ps on that net in its session and split its sinks, but left the far flop on the driver's
-  net. The miss had no row in ``signoff/pending`` when the run was made, so ``clocks`` failed; it is
-  listed now.
+  net. The miss had no row in ``signoff/pending`` when the run was made, so ``clocks`` failed. With
+  the row added, ``signoff run signoff/mpe_tile.toml --only clocks -j 4`` (10 min) reads it as OPEN,
+  14 of 16 items passed.
 
 Port skew passes at every corner.
 

@@ -67,7 +67,7 @@ ended SIGNOFF PASS (27 checks passed, setup +11.0 ps, hold +4.6 ps, 26.8 mW) in 
 The top is not signed off: `signoff run signoff/mpe_tile.toml --record` on its hand-off variant eco,
 laid out from the head's RTL, ended SIGNOFF FAIL with 27 checks passed, `electrical` open (data slew,
 listed in `signoff/pending`) and `clocks` failed (clock slew on two pins, a miss first seen in this run
-and listed in `signoff/pending` since). Its levels check passes against the partition's own run on the
+and listed in `signoff/pending` since, which a run of `clocks` alone then read as open). Its levels check passes against the partition's own run on the
 same build, and both runs wrote their figures to `runs/signoff.csv`.
 
 Closed:
