@@ -138,7 +138,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the lock comparison, the model's self-test, the document build, the bench, coverage and mutants on
 both levels through `signoff run --only`, the mutant proofs and their bad cases, the partition flow through global placement with the floorplan, scan, macro and
-supply check, and `signoff run --early` on both levels. It takes about 40 minutes on 15 cores.
+supply check, and `signoff run --early` on both levels. It took 64 minutes in CI at the last landing (3,848 s).
 
 Other targets:
 
