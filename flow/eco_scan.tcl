@@ -697,6 +697,11 @@ proc flops_to_near_leaves {late_bound early_bound radius per_leaf port_window} {
 # came 32.7 ps after their budget at SS, and the partition banks 40 to 54 ps after the target.
 # With ECO_SRAM_PINS too, the top's SRAM clock pins are brought to the target itself in the same way:
 # on the fourth round register file 3 came 48 ps before it at SS in flat timing, 32 ps at FF.
+# With ECO_PIN_NEARER, a delay cell that this step added is taken out again in the next round where it
+# left its pin further from the budget than before, and that pin is then kept as it is. The cell gives 35
+# to 50 ps at an SRAM pin, not the 25 ps step that decides on adding it: on the fourteenth pass's top the
+# count register files' write clocks, 13.8 ps early, came 21.4 ps late with it, and 30.8 ps after the
+# budget table's target in flat timing at SS (30 ps allowed).
 proc partition_pins_on_budget {} {
   set block [ord::get_db_block]
   source $::env(MPE_FLOW_DIR)/../scripts/agg_insertion.tcl
@@ -727,6 +732,9 @@ proc partition_pins_on_budget {} {
     }
     if {!$srams} { error "ECO: ECO_SRAM_PINS is set but no SRAM clock pin is found" }
   }
+  set nearer [expr {[info exists ::env(ECO_PIN_NEARER)] && $::env(ECO_PIN_NEARER)}]
+  set added [dict create]
+  set settled [dict create]
   set number 0
   for {set round 1} {$round <= 3} {incr round} {
     set mean [top_flop_mean]
@@ -739,7 +747,25 @@ proc partition_pins_on_budget {} {
       set late [expr {$arrival - $budget}]
       set driver [[[$iterm getNet] getFirstOutput] getInst]
       set action "kept"
-      if {$late > 0 && [[$driver getMaster] getName] eq [$master getName]} {
+      set key $name/$pin
+      if {[dict exists $settled $key]} {
+        set action "kept (settled)"
+      } elseif {$nearer && [dict exists $added $key] && [lindex [dict get $added $key] 0] eq [$driver getName]} {
+        set before [lindex [dict get $added $key] 1]
+        dict set settled $key 1
+        if {abs($late) > abs($before)} {
+          set input [[$driver findITerm A] getNet]
+          set output [[$driver findITerm Y] getNet]
+          $iterm disconnect
+          $iterm connect $input
+          set action [format "%s taken out again (%+.1f ps from the budget without it)" [$driver getName] $before]
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $output
+          incr changed
+        } else {
+          set action [format "%s stays (%+.1f ps from the budget without it)" [$driver getName] $before]
+        }
+      } elseif {$late > 0 && [[$driver getMaster] getName] eq [$master getName]} {
         # The delay cells are the tree stage's and this step's, with plain names.
         set delay [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] - \
           [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
@@ -761,6 +787,7 @@ proc partition_pins_on_budget {} {
                [$block findNet "eco_pin_delay_${number}_net"] ne "NULL"} { incr number }
         clock_delay_before $iterm $master "eco_pin_delay_$number"
         set action "eco_pin_delay_$number added"
+        dict set added $key [list "eco_pin_delay_$number" $late]
         incr changed
       }
       puts [format "ECO: round %d, %s/%s at %.1f ps, budget %.1f ps (mean %.1f ps), %s" \
@@ -769,6 +796,88 @@ proc partition_pins_on_budget {} {
     if {!$changed} break
     eco_refresh
   }
+}
+
+# FAR CLOCK SINKS
+# With ECO_CLOCK_FAR_UM, the register clock pins of a clock net that lie further than that from its
+# driver (Manhattan distance) get a clock buffer of their own (ECO_CLOCK_FAR_CELL) on the driver's net,
+# halfway between the driver and their centre, or at the nearest point outside a partition that covers
+# that place. On the fourteenth pass's top the reset flop of partition 3 stood in the channel 141 um from
+# its north-strip clock buffer, and read 98.9 ps of clock slew at TT against 60 ps: the driver step had
+# split the net, but a twin beside the driver took the near sinks and left the far flop where it was.
+# Such flops are early (that one came 94 ps before the mean), so the buffer's delay costs no skew.
+# Returns the number of buffers added.
+proc far_clock_sinks {far_um master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "ECO: no clock buffer $master_name" }
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$far_um * $dbu}]
+  set parts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend parts [$inst getBBox] }
+  }
+  set groups {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set master_of [[$iterm getInst] getMaster]
+      if {[$master_of isBlock] || [string match ICG* [$master_of getName]]} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {abs($x - $dx) + abs($y - $dy) > $reach} { lappend far [list $iterm $x $y] }
+    }
+    if {[llength $far]} { lappend groups [list $net $dx $dy $far] }
+  }
+  set number 0
+  foreach group $groups {
+    lassign $group net dx dy far
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {($dx + $sum_x / [llength $far]) / 2}]
+    set y [expr {($dy + $sum_y / [llength $far]) / 2}]
+    # Out of a partition by the shortest way.
+    foreach part $parts {
+      if {$x <= [$part xMin] || $x >= [$part xMax] || $y <= [$part yMin] || $y >= [$part yMax]} continue
+      set moves [list [list [expr {$x - [$part xMin]}] [expr {[$part xMin] - [$master getWidth]}] $y] \
+        [list [expr {[$part xMax] - $x}] [$part xMax] $y] \
+        [list [expr {$y - [$part yMin]}] $x [expr {[$part yMin] - [$master getHeight]}]] \
+        [list [expr {[$part yMax] - $y}] $x [$part yMax]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
+    }
+    while {[$block findInst "eco_clock_far_$number"] ne "NULL" || [$block findNet "eco_clock_far_net_$number"] ne "NULL"} {
+      incr number
+    }
+    set buffer [odb::dbInst_create $block $master "eco_clock_far_$number"]
+    set buffer_net [odb::dbNet_create $block "eco_clock_far_net_$number"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO: %d clock pins of %s over %.0f um from its driver, first %s/CLK, get %s at (%.1f, %.1f) um" \
+      [llength $far] [$net getName] $far_um [[[lindex $far 0 0] getInst] getName] [$buffer getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  puts "ECO: [llength $groups] clock nets with far register clock pins get a buffer"
+  return [llength $groups]
 }
 
 # MARKERS OF THE INPUT
@@ -834,6 +943,9 @@ if {[info exists ::env(ECO_SPEF)]} {
   if {[info exists ::env(ECO_PARTITION_PINS)] && $::env(ECO_PARTITION_PINS)} {
     partition_pins_on_budget
   }
+  if {[info exists ::env(ECO_CLOCK_FAR_UM)] && $::env(ECO_CLOCK_FAR_UM) ne ""} {
+    if {[far_clock_sinks $::env(ECO_CLOCK_FAR_UM) $::env(ECO_CLOCK_FAR_CELL)]} { eco_refresh }
+  }
   if {$::eco_clock_first} {
     upsize_slow_drivers clock
     # Edits made through odb leave the estimator's nets stale, which the resizer refuses (EST-0104).
@@ -844,6 +956,15 @@ if {[info exists ::env(ECO_SPEF)]} {
   # Slew and capacitance on the routed parasitics first, with the margin that the flow's own repair
   # left out at the top (long wires between repair buffers at up to 706 ps on the third pass's top).
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  # With ECO_TRUNK_NEW_UM, the long nets that the repairs so far made or changed get trunks as well
+  # (flow/trunk.tcl), and are estimated on M7 for the timing repairs.
+  if {[info exists ::env(ECO_TRUNK_NEW_UM)] && $::env(ECO_TRUNK_NEW_UM) ne ""} {
+    if {!$trunks} { error "ECO: ECO_TRUNK_NEW_UM needs the trunks (ECO_TRUNK_MIN_UM)" }
+    set ::trunk_nets [trunk_new_nets $::trunk_nets $::old_pins]
+    eco_refresh
+    report_worst_slack -max
+    report_worst_slack -min
+  }
   # Setup is repaired by sizing and pin swaps alone: a buffer move builds its tree from global routes,
   # which the incremental global route does not hold for routed nets (RSZ-0074 on a cloned gate's net).
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_buffering

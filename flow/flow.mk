@@ -142,6 +142,13 @@ $(eval $(call TILE_ROUND,eco9,eco5,ECO_TRUNK_SLEW_PS=300))
 # it is), since each whole route moved other nets over the slew limit and eco9's took 4 h 50 min. The
 # same round with the stage of commit 86d85f6 (eco10, rule dropped) stalled in its route.
 $(eval $(call TILE_ROUND,eco10c,eco9,ECO_TRUNK_SLEW_PS=300 ECO_ROUTE_WHOLE=0 ECO_PDN_REBUILD=0 ECO_FROM_DRC=$(FLOW_WORK)/reports/asap7/mpe_tile/eco9/eco_drc.rpt))
+# eco11 is the first round again on the top's flow result, as eco, with three steps more: far register
+# clock pins get a clock buffer of their own (ECO_CLOCK_FAR_UM), a delay cell that leaves a partition or
+# SRAM clock pin further from its budget is taken out again (ECO_PIN_NEARER), and the long nets that the
+# slew repair makes across a partition get trunks (ECO_TRUNK_NEW_UM). They carry eco's remaining misses:
+# clock slew on the reset flop of partition 3, the count register files' write clocks in flat timing,
+# and data slew on the register block's new long nets.
+$(eval $(call TILE_ROUND,eco11,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100))
 
 # GRID STAGES
 # The ECO stage's supply grid alone on a routed level (ECO_GRID_ONLY), as variant grid: no signal net

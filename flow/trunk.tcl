@@ -97,6 +97,60 @@ proc trunk_slow_nets {} {
   return $slow
 }
 
+# The long nets that the stage's own repairs make or change, with ECO_TRUNK_NEW_UM: a data net that is
+# new or has other pins than on the routed level, one driver, no port or macro pin, pins spanning at
+# least that many microns (half perimeter) over a box that overlaps a partition. Such a net has no
+# extraction, and its estimate does not see the way round the partitions that its global route takes:
+# on the fourteenth pass's top the slew repair split ten register block nets that already ran on M7,
+# and the new nets from its long-wire buffers (spans of 166 to 171 um across a partition) were routed
+# round it at up to 0.480 ns against 0.32 ns at SS (sign-off's worst pins). OLD_PINS is the dict of
+# net name to its pins before the repairs. Returns the dict of trunk nets with these added.
+proc trunk_new_nets {trunks old_pins} {
+  set block [ord::get_db_block]
+  set min_span [expr {round($::env(ECO_TRUNK_NEW_UM) * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mpe_agg"} { lappend boxes [$inst getBBox] }
+  }
+  if {![llength $boxes]} { error "ECO: ECO_TRUNK_NEW_UM is set but no partition is placed" }
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set name [$net getName]
+    if {[dict exists $trunks $name]} continue
+    if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} continue
+    set drivers 0
+    set macro 0
+    set box ""
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+      if {[$iterm isOutputSignal]} { incr drivers }
+      set pin [$iterm getBBox]
+      if {$box eq ""} {
+        set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+          [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+      }
+    }
+    if {$macro || $drivers != 1 || $box eq ""} continue
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 + $y1 - $y0 < $min_span} continue
+    set over 0
+    foreach part $boxes {
+      if {$x0 < [$part xMax] && $x1 > [$part xMin] && $y0 < [$part yMax] && $y1 > [$part yMin]} { set over 1 }
+    }
+    if {!$over} continue
+    puts [format "ECO: %s, new or changed, pins over %.1f um across a partition, trunk over the partitions" \
+      $name [expr {($x1 - $x0 + $y1 - $y0) / double([$block getDbUnitsPerMicron])}]]
+    dict set trunks $name 0.0
+    incr added
+  }
+  puts "ECO: $added new or changed long nets get trunks over the partitions"
+  return $trunks
+}
+
 # The slowest wire of a clock net to a late branch, with that branch's earliest and latest flop against
 # the mean, or "" where the net is no clock trunk. A branch is a sink's flops: those below a buffer or
 # gate, or the register itself. A late branch lies behind over ECO_TRUNK_CLOCK_WIRE_PS of wire, with its
