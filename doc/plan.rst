@@ -14,8 +14,9 @@ processing for GNNs", section II-A). It is computed upstream, and the tile only 
 The tile is built in ASAP7 with OpenROAD-flow-scripts for a 900 MHz core clock (1.111 ns). Its
 targets are one edge message per cycle on evenly spread destinations and one node update per 64
 cycles. Evenly spread destinations are all 1,024 nodes in random order, each once in every 1,024
-messages. The tile meets the edge target with the nodes in turn, but in random order it takes
-about 0.99 messages per cycle (Accumulation), a miss that is listed. We build it on two levels:
+messages. The tile meets the edge target with the nodes in turn, but in random order it takes 985 to
+998 messages per 1,000 cycles depending on the order, 993 on average (Accumulation), a miss that is
+listed. We build it on two levels:
 
 - ``mpe_agg``, the aggregation partition, hardened once and placed four times as ``u_agg0`` to
   ``u_agg3``. Partition k holds features 4k to 4k+3 of every node.
@@ -199,10 +200,12 @@ partition loses an edge cycle (review case S7).
 
 In random order the banks meet at random. A P6 write then loses to a P2 read of its bank about one
 cycle in four and takes an entry, and when a second sum waits at the same time, admission stops
-and with it the partition's credits. The random run measures 993.9 messages per 1,000 cycles on a
-permutation of the 1,024 nodes sent three times, with 19 cycles in which the router holds a message
-and no credit (991.9 to 996.4 over three permutations). This misses the target of one message per
-cycle. Meeting it needs entries beyond the edges in flight, or a reserve that counts only the sums
+and with it the partition's credits. The rate depends on the order. Over 200 random orders of the
+1,024 nodes, each sent three times (3,072 messages) with the router turning each credit into a message
+four cycles after it reaches the pin, the tile takes 985.2 to 998.4 messages per 1,000 cycles, 993.0 on
+average, with 5 to 46 cycles in which the router holds a message and no credit
+(``scripts/random_order_rate.py``; the bench's random run prints the figure of its own order). This
+misses the target of one message per cycle. Meeting it needs entries beyond the edges in flight, or a reserve that counts only the sums
 that can still lose their bank, and the partition's layout would follow.
 
 Partition input to accumulator write is seven stages, P0 to P6, against the limit of 8 cycles.
@@ -751,7 +754,5 @@ tree are small enough for timing repair. From now on an RTL change needs a reaso
 review or a failing test, written in its commit. The outline that goes with the freeze is the
 square tile of 316.832 x 316.832 um derived under Floorplan.
 
-One change has been made since, in the register block alone (commit fb1c5ab), for a failing bench
-case: a read whose core reset fell after the core had performed it was acknowledged with 0. The
-request synchronizer, the done level and the read data now lie outside the core reset. The
+The register block is the one part of the RTL changed since the freeze (commit fb1c5ab). The
 partition's RTL is unchanged, and the top was laid out again from synthesis.

@@ -21,9 +21,8 @@ from the top's final database, which prints the legend it used.
 
 ## Targets and results
 
-The RTL was frozen at commit fe59803 (`doc/plan.rst`, RTL freeze). Since then the register block alone
-has changed (commit fb1c5ab), because a read whose core reset fell after the core had performed it was
-acknowledged with 0; the partition's RTL is unchanged. The bench, coverage and mutant figures below come
+The RTL was frozen at commit fe59803 (`doc/plan.rst`, RTL freeze). The register block is the one part of
+the RTL changed since the freeze (commit fb1c5ab); the partition's RTL is unchanged. The bench, coverage and mutant figures below come
 from `signoff run signoff/mpe_tile.toml --only design,bench,coverage,mutants` on commit 335c739, whose
 RTL and bench are those of the head, and were read again by both whole sign-off runs of the fourteenth
 pass. The layout figures come from the fourteenth pass (`runs/fourteenth-pass.rst`): the partition's
@@ -35,7 +34,7 @@ estimate.
 | target (from the specification) | limit | measured | where it comes from |
 |---|---|---|---|
 | edge messages on evenly spread destinations, nodes in turn | 1000 per 1,000 cycles | 1000.0, no link stall in 7,552 messages | bench run `workload` |
-| edge messages on evenly spread destinations, all 1,024 nodes in random order | 1000 per 1,000 cycles | 993.9, 19 cycles with a message and no credit in 3,072 messages; **missed**, listed in `signoff/pending` | bench run `random` |
+| edge messages on evenly spread destinations, all 1,024 nodes in random order | 1000 per 1,000 cycles | 985.2 to 998.4 depending on the order (mean 993.0 over 200 orders), with 5 to 46 cycles with a message and no credit in 3,072 messages; **missed**, listed in `signoff/pending` | bench run `random`, over 200 orders by `scripts/random_order_rate.py` |
 | node updates | one per 64 cycles | 64.00 | bench run `updates` |
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
@@ -99,8 +98,9 @@ Open, largest first:
 - Flat clock checks at SS: skew 104.7 ps against 100 ps, and two count register file write clock pins
   0.8 and 0.1 ps over their 30 ps budget; the ECO stage aims the SRAM pins at its session's mean, not
   at the budget table's target, which the flat tile's mean exceeds by 10.4 ps.
-- Edge rate on evenly spread destinations in random order: 993.9 messages per 1,000 cycles against
-  1,000 (`signoff/pending`), from the partition's entry reserve (`doc/plan.rst`, Accumulation).
+- Edge rate on evenly spread destinations in random order: under one message per cycle for every order
+  measured (targets table, `signoff/pending`), from the partition's entry reserve (`doc/plan.rst`,
+  Accumulation).
 - `make signoff` end to end from a clean checkout with the top passing: not run (the top does not
   pass; its steps were run one by one on one build in the thirteenth and fourteenth passes).
 - Routing only the changed nets on a routed database: the ECO stage's incremental route stopped on
