@@ -11,6 +11,27 @@
 # column and back down to its pin. The pins' cells are those of the net's global route (its M1 guides that
 # touch a pin), so that the detailed router finds each pin inside a guide.
 
+# A net's pins: whether one is a macro's, how many drive, and the box around them (x0 y0 x1 y1, or ""
+# without pins).
+proc trunk_net_pins {net} {
+  set macro 0
+  set drivers 0
+  set box ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+    if {[$iterm isOutputSignal]} { incr drivers }
+    set pin [$iterm getBBox]
+    if {$box eq ""} {
+      set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+        [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+    }
+  }
+  return [list $macro $drivers $box]
+}
+
 # The slow nets on the extracted parasitics: a sink's slew over ECO_TRUNK_SLEW_PS (data) or
 # ECO_CLOCK_SLEW_PS (register and macro clock pins), one driver, pins spanning at least ECO_TRUNK_MIN_UM
 # (half perimeter), and no port or macro pin, since those do not lie on M1. The data threshold lies
@@ -62,21 +83,7 @@ proc trunk_slow_nets {} {
       }
     }
     if {$worst <= $limit} continue
-    set macro 0
-    set drivers 0
-    set box ""
-    foreach iterm [$db_net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
-      if {[$iterm isOutputSignal]} { incr drivers }
-      set pin [$iterm getBBox]
-      if {$box eq ""} {
-        set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
-      } else {
-        lassign $box x0 y0 x1 y1
-        set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
-          [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
-      }
-    }
+    lassign [trunk_net_pins $db_net] macro drivers box
     lassign $box x0 y0 x1 y1
     set span [expr {$x1 - $x0 + $y1 - $y0}]
     set on_m7 0
@@ -119,21 +126,7 @@ proc trunk_new_nets {trunks old_pins} {
     set name [$net getName]
     if {[dict exists $trunks $name]} continue
     if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} continue
-    set drivers 0
-    set macro 0
-    set box ""
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
-      if {[$iterm isOutputSignal]} { incr drivers }
-      set pin [$iterm getBBox]
-      if {$box eq ""} {
-        set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
-      } else {
-        lassign $box x0 y0 x1 y1
-        set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
-          [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
-      }
-    }
+    lassign [trunk_net_pins $net] macro drivers box
     if {$macro || $drivers != 1 || $box eq ""} continue
     lassign $box x0 y0 x1 y1
     if {$x1 - $x0 + $y1 - $y0 < $min_span} continue
