@@ -70,11 +70,7 @@ proc clock_net_offsets {leaves} {
 # One buffer a round, up to ECO_SHIFT_ROUNDS rounds. Returns the number of buffers taken out.
 proc subtree_shift {late_bound early_bound rounds} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DELAY_CELL)]
-  if {$master eq "NULL"} { error "ECO: no delay cell $::env(PARTITION_CLOCK_DELAY_CELL)" }
-  set step $::env(ECO_PORT_DELAY_STEP_PS)
   set removed 0
-  set number 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set leaves [clock_leaf_offsets [top_flop_mean]]
     set nets [clock_net_offsets $leaves]
@@ -118,22 +114,53 @@ proc subtree_shift {late_bound early_bound rounds} {
       set low [expr {[dict get $data low] - $delay}]
       set high [expr {[dict get $data high] - $delay}]
       if {$low >= -$early_bound} continue
-      set count [expr {min(int(ceil((-$early_bound - $low) / $step)), int(floor(($late_bound - $high) / $step)))}]
-      if {$count <= 0} {
-        puts [format "ECO: leaf %s at %+.1f to %+.1f ps has no room for a delay cell" $leaf $low $high]
-        continue
-      }
-      set leaf_inst [$block findInst $leaf]
-      set iterm [$leaf_inst findITerm A]
-      if {$iterm eq "NULL"} { set iterm [$leaf_inst findITerm CLK] }
-      for {set k 0} {$k < $count} {incr k} {
-        while {[$block findInst "eco_shift_delay_$number"] ne "NULL" ||
-               [$block findNet "eco_shift_delay_${number}_net"] ne "NULL"} { incr number }
-        clock_delay_before $iterm $master "eco_shift_delay_$number"
-      }
-      puts [format "ECO: leaf %s at %+.1f to %+.1f ps gets %d delay cells" $leaf $low $high $count]
+      leaf_delay_cells $leaf $low $high $early_bound $late_bound
     }
     eco_refresh
   }
   return $removed
+}
+
+# Delay cells (the partition pins' cell, about ECO_PORT_DELAY_STEP_PS each) at the input of LEAF, whose
+# flops lie from LOW to HIGH against the mean: as many as bring LOW within EARLY_BOUND before the mean
+# while HIGH stays within LATE_BOUND after it. Returns the number of cells.
+proc leaf_delay_cells {leaf low high early_bound late_bound} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DELAY_CELL)]
+  if {$master eq "NULL"} { error "ECO: no delay cell $::env(PARTITION_CLOCK_DELAY_CELL)" }
+  set step $::env(ECO_PORT_DELAY_STEP_PS)
+  set count [expr {min(int(ceil((-$early_bound - $low) / $step)), int(floor(($late_bound - $high) / $step)))}]
+  if {$count <= 0} {
+    puts [format "ECO: leaf %s at %+.1f to %+.1f ps has no room for a delay cell" $leaf $low $high]
+    return 0
+  }
+  set leaf_inst [$block findInst $leaf]
+  set iterm [$leaf_inst findITerm A]
+  if {$iterm eq "NULL"} { set iterm [$leaf_inst findITerm CLK] }
+  set number 0
+  for {set k 0} {$k < $count} {incr k} {
+    while {[$block findInst "eco_shift_delay_$number"] ne "NULL" ||
+           [$block findNet "eco_shift_delay_${number}_net"] ne "NULL"} { incr number }
+    clock_delay_before $iterm $master "eco_shift_delay_$number"
+  }
+  puts [format "ECO: leaf %s at %+.1f to %+.1f ps gets %d delay cells" $leaf $low $high $count]
+  return $count
+}
+
+# EARLY LEAVES
+# With ECO_LEAF_EARLY_PS, every leaf whose earliest flop comes more than that before the top flops' mean
+# at the slow corner gets delay cells at its input (leaf_delay_cells, within ECO_SHIFT_LATE_PS after the
+# mean), except the leaves in SKIP (a dict of leaf names: those of port registers, which the port step
+# judges at both corners). On the fourteenth pass's top the flat tile's skew was 104.7 ps at SS, from
+# ten read-back node registers (u_readback/vec_node) at 385.2 to 386.5 ps, 13 ps before the next
+# earliest top flop, to the update lanes' product registers at 489.8 ps. Returns the number of cells.
+proc early_leaves_delay {early_bound late_bound skip} {
+  set leaves [clock_leaf_offsets [top_flop_mean]]
+  set added 0
+  dict for {leaf data} $leaves {
+    if {[dict get $data low] >= -$early_bound || [dict exists $skip $leaf]} continue
+    incr added [leaf_delay_cells $leaf [dict get $data low] [dict get $data high] $early_bound $late_bound]
+  }
+  puts "ECO: $added delay cells on early leaves"
+  return $added
 }

@@ -932,6 +932,17 @@ if {[info exists ::env(ECO_SPEF)]} {
     source $::env(MPE_FLOW_DIR)/clock_shift.tcl
     subtree_shift $::env(ECO_SHIFT_LATE_PS) $::env(ECO_SHIFT_EARLY_PS) $::env(ECO_SHIFT_ROUNDS)
   }
+  # With ECO_LEAF_EARLY_PS, the early leaves get delay cells (flow/clock_shift.tcl), all but those of
+  # port registers.
+  if {[info exists ::env(ECO_LEAF_EARLY_PS)] && $::env(ECO_LEAF_EARLY_PS) ne ""} {
+    source $::env(MPE_FLOW_DIR)/clock_shift.tcl
+    set port_leaves [dict create]
+    foreach pin [port_register_pins] {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver ne "NULL"} { dict set port_leaves [[$driver getInst] getName] 1 }
+    }
+    if {[early_leaves_delay $::env(ECO_LEAF_EARLY_PS) $::env(ECO_SHIFT_LATE_PS) $port_leaves]} { eco_refresh }
+  }
   set flop_bound [expr {[info exists ::env(ECO_FLOP_LATE_PS)] ? $::env(ECO_FLOP_LATE_PS) : ""}]
   set port_window [expr {[info exists ::env(ECO_PORT_WINDOW_PS)] ? $::env(ECO_PORT_WINDOW_PS) : ""}]
   if {$flop_bound ne "" || $port_window ne ""} {

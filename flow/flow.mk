@@ -149,6 +149,9 @@ $(eval $(call TILE_ROUND,eco10c,eco9,ECO_TRUNK_SLEW_PS=300 ECO_ROUTE_WHOLE=0 ECO
 # clock slew on the reset flop of partition 3, the count register files' write clocks in flat timing,
 # and data slew on the register block's new long nets.
 $(eval $(call TILE_ROUND,eco11,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100))
+# eco12 is eco11 with delay cells on the early leaves too (ECO_LEAF_EARLY_PS), for the flat tile's skew
+# at SS (104.7 ps on eco, from ten read-back node registers 13 ps before the next earliest top flop).
+$(eval $(call TILE_ROUND,eco12,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100 ECO_LEAF_EARLY_PS=50))
 
 # GRID STAGES
 # The ECO stage's supply grid alone on a routed level (ECO_GRID_ONLY), as variant grid: no signal net
