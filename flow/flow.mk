@@ -151,6 +151,8 @@ $(eval $(call TILE_ROUND,eco10c,eco9,ECO_TRUNK_SLEW_PS=300 ECO_ROUTE_WHOLE=0 ECO
 $(eval $(call TILE_ROUND,eco11,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100))
 # eco12 is eco11 with delay cells on the early leaves too (ECO_LEAF_EARLY_PS), for the flat tile's skew
 # at SS (104.7 ps on eco, from ten read-back node registers 13 ps before the next earliest top flop).
+# Its one run, at 6 threads beside eco11 at 8, was ended by the kernel for lack of memory in its first
+# detailed route pass (the two routers held 19 GB each, eco11's peaked at 35 GB), so it is not routed.
 $(eval $(call TILE_ROUND,eco12,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100 ECO_LEAF_EARLY_PS=50))
 
 # GRID STAGES

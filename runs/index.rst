@@ -708,6 +708,32 @@ level's utilization (cells and macros over the core).
      - 474 (first pass)
      - not read
      - `fourteenth-pass.rst`
+   * - fifteenth pass, mpe_tile, variant eco11 (hand-off)
+     - mpe_tile
+     - commit fb1c5ab
+     - first ECO round on the thirteenth pass's base with the far clock sink, pin delay and new long
+       net steps, routed whole (18,429, 1,684, 1,153, 76, 6, 6, 0 markers; 2 h 28 min of detailed
+       route at 8 threads); sign-off with ``--record``: SIGNOFF OPEN, 27 passed, ``clocks`` open (clock
+       slew 63.4 ps on 1 pin), ``electrical`` open (data slew 0.385 ns on 6 pins)
+     - +21.48
+     - 0
+     - +4.01
+     - none
+     - 0
+     - 5,849 um2 (sign-off)
+     - `fifteenth-pass.rst`
+   * - fifteenth pass, mpe_tile, variant eco12 (killed)
+     - mpe_tile
+     - commit fb1c5ab
+     - eco11's settings and delay cells on three early read-back leaves; ended by the kernel for lack of
+       memory in its first detailed route pass (18,459 markers), beside eco11
+     - not read
+     - not read
+     - not read
+     - none
+     - 18,459 (first pass)
+     - not read
+     - `fifteenth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.
