@@ -60,11 +60,11 @@ router's registers by the tile's insertion delay.
 
 On the hand-off, flat timing of the tile (``make clock-checks``, ``clk`` driven by a BUFx4 as the
 constraints assume, 5% OCV) puts the mean clock arrival at the tile's own registers (6,654 flops of
-``clk``) at 441.6 ps at SS and 262.2 ps at FF. Over every flop and SRAM clock pin of the flat tile
-the latest arrival is 522.1 ps at SS and 317.6 ps at FF, and the skew is 104.7 ps at SS and 65.5 ps
+``clk``) at 441.1 ps at SS and 261.8 ps at FF. Over every flop and SRAM clock pin of the flat tile
+the latest arrival is 522.1 ps at SS and 317.9 ps at FF, and the skew is 105.6 ps at SS and 66.5 ps
 at FF. The tile's Liberty views are written without a driving cell on ``clk``, which the chip's
 own buffer replaces. The BUFx4 accounts for about 50 ps of the figures above at SS: in one session
-at SS, the latest flop's clock arrives 471.7 ps after the pin without it and 522.1 ps with it.
+at SS on the fourteenth pass's layout, whose latest flop is the same, the latest flop's clock arrives 471.7 ps after the pin without it and 522.1 ps with it.
 
 Scan
 ====

@@ -495,7 +495,7 @@ and M5 straps (every 2.7 um) are twice as dense as the partition's pitch would g
 sign-off's drop from about 2.6% to under 2% on a routed top. The M6 straps stay every 5.4 um,
 since at 2.7 um they would block about a quarter of the strip's M6 tracks. The drop at each level
 is an estimate, because the macro power is assumed. Sign-off reads 0.43% in the partition (eco2)
-and 1.99% at the top (VSS; VDD 1.93%), on the hand-off of the fourteenth pass with the partitions'
+and 1.99% at the top (VSS; VDD 1.93%), on the hand-off of the fifteenth pass with the partitions'
 power counted.
 
 Clock distribution
@@ -539,20 +539,19 @@ moved up its branch or delayed until it lies within half a step of the top flops
 figure                                      SS             FF             limit
 =========================================== ============== ============== ====================
 target, mean of the top's flops             431.2          262.6          ``flow/clock_budget.csv``
-measured mean of the top's flops            441.6          262.2
-latest sink (insertion delay)               522.1          317.6          595
-skew over every flop and SRAM clock pin     104.7          65.5           100
-partition, bank and SRAM pins less budget   +2.4 to +30.8  +6.0 to +16.3  30
+measured mean of the top's flops            441.1          261.8
+latest sink (insertion delay)               522.1          317.9          595
+skew over every flop and SRAM clock pin     105.6          66.5           100
+partition, bank and SRAM pins less budget   -5.1 to +25.9  -3.4 to +15.2  30
 =========================================== ============== ============== ====================
 
-Values are in ps, measured by ``make clock-checks`` on the hand-off, the top's first ECO round of
-the fourteenth pass (``runs/fourteenth-pass.rst``). Figures at macro clock pins are estimates. At
-SS the skew misses its limit by 4.7 ps, and the write clock pins of count register files 0 and 1
-lie 30.8 and 30.1 ps after the target, 0.8 and 0.1 ps over. The top flops' mean lies 10.4 ps after
-the table's target there, while the ECO stage brings the SRAM pins to the mean of its own session;
-against the measured mean those two pins lie about 20 ps late. The skew is the spread of the top's
-own flops behind their clock gates and long-wire buffers (385.2 to 489.8 ps at SS), on top of the
-partition's own spread of about 70 ps.
+Values are in ps, measured by ``make clock-checks`` on the hand-off, the top's ECO round eco11 of
+the fifteenth pass (``runs/fifteenth-pass.rst``). Figures at macro clock pins are estimates. At
+SS the skew misses its limit by 5.6 ps; every partition, bank and SRAM pin lies within its budget.
+The skew is the spread of the top's own flops behind their clock gates and long-wire buffers (384.3
+to 489.8 ps at SS), on top of the partition's own spread of about 70 ps. The earliest are the
+read-back node registers, about 13 ps before the next earliest top flops on the fourteenth pass's
+layout; the latest are the product registers of update lane 2.
 
 The ECO stage at the top mends the tree on the routed parasitics before its timing repairs
 (``flow/eco_scan.tcl``; settings in ``flow/mpe_tile/config.mk``). A clock buffer that drives one
@@ -562,13 +561,21 @@ top flops' mean less 35 ps at SS move to a chain of delay cells fed from their c
 ones than the mean plus 35 ps move up one level of their tree, so that sign-off's port window (5% of
 the period, 55.6 ps) holds. With ``ECO_PARTITION_PINS`` the partition pins are brought to their budget
 on the routed parasitics, and with ``ECO_SRAM_PINS`` the top's SRAM clock pins are brought to the
-target the same way.
+target the same way. With ``ECO_PIN_NEARER`` a delay cell that this leaves a pin further from its
+budget than before is taken out again: at an SRAM pin the cell gives 35 to 50 ps, more than the
+25 ps step that decides on it. With ``ECO_CLOCK_FAR_UM`` (100 um) a register clock pin further than
+that from its clock net's driver gets a clock buffer of its own halfway, outside the partitions: the
+partitions' reset flops stand in the channel far from their north-strip clock buffers. With
+``ECO_LEAF_EARLY_PS`` a clock leaf whose earliest flop comes more than that before the top flops'
+mean gets delay cells at its input, unless it drives port registers; this step is written but no
+routed round carries it yet.
 
 Nets between the north strip and the middle channel cross the upper partitions, which leave M7 free,
 but the global router takes them round the partitions on M2 to M5, where no repeater can stand. With
 ``ECO_TRUNK_MIN_UM`` the ECO stage routes each such net whose sinks are over its slew limit along
 guides of its own, up to M6 in the driver's row and down M7 in each sink's column
-(``flow/trunk.tcl``).
+(``flow/trunk.tcl``). With ``ECO_TRUNK_NEW_UM`` (100 um) the nets that the slew repair makes or
+changes across a partition get such guides as well, since their estimate does not see the way round.
 
 Sign-off judges the port window at every corner, and counts the scan chains' heads and tails among
 the port registers in the functional mode too (their scan input and output paths are timed). A port
@@ -591,7 +598,7 @@ a flop's clock to output is about 20 ps. Every macro input therefore needs about
 delay at FF. That is 4 x 138 = 552 inputs per partition and 4 x 144 + 73 = 649 at the top. The
 hold buffers must stay under 10% of standard-cell area at each level, at most 440 um2 in a
 partition whose cells fill the 4,400 um2 of the floorplan. They take 7.85% of the partition's cell
-area (eco2) and 6.08% of the top's (eco of the fourteenth pass).
+area (eco2) and 6.07% of the top's (eco11 of the fifteenth pass).
 
 Timing budgets
 ==============

@@ -23,16 +23,16 @@ mpe_tile,bench_edges_per_kcycle,1000
 mpe_tile,bench_edges_per_kcycle_random_order,993.9
 mpe_tile,bench_steady_begin_ns,41684
 mpe_tile,bench_steady_end_ns,50074
-mpe_tile,cell_area_um2,5850.44
+mpe_tile,cell_area_um2,5848.65
 mpe_tile,core_area_um2,99724.6
 mpe_tile,die_area_um2,100383
 mpe_tile,excepted_endpoints,1648
 mpe_tile,exceptions,10
-mpe_tile,hold_slack_ns,0.00333
+mpe_tile,hold_slack_ns,0.004007
 mpe_tile,max_delays_ns,1.111
 mpe_tile,period_ns,1.111
-mpe_tile,power_mw,145.296
-mpe_tile,setup_slack_ns,0.018382
+mpe_tile,power_mw,145.265
+mpe_tile,setup_slack_ns,0.021478
 mpe_tile,synth_cells,31488
 mpe_tile,timed_endpoints,29503
-mpe_tile,wire_length_um,354538
+mpe_tile,wire_length_um,354078

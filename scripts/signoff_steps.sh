@@ -33,17 +33,22 @@ agg_cores=${AGG_ECO_CORES:-6}
 agg_chain=$!
 
 # TOP TO GDS
-# The top's ECO rounds, each on the one before, up to its hand-off variant; they read the partition's
-# eco2 views and GDS.
+# The top's ECO rounds up to its hand-off variant, each on the one before, or eco11 and eco12, each a
+# first round on the flow result; they read the partition's eco2 views and GDS.
 step tile_flow make flow-tile-finish FLOW_CORES=$cores
 wait $agg_chain
 cat "$out/agg_eco_chain.txt"
 passed=$((passed + $(grep -c '^PASS' "$out/agg_eco_chain.txt")))
 failed=$((failed + $(grep -c '^FAIL' "$out/agg_eco_chain.txt")))
-for round in eco eco2 eco3 eco4 eco5; do
-  step tile_$round make flow-tile-$round AGG_VARIANT=eco2 FLOW_CORES=$cores
-  [ "$round" = "$TILE_VARIANT" ] && break
-done
+case "$TILE_VARIANT" in
+  eco11|eco12) step tile_$TILE_VARIANT make flow-tile-$TILE_VARIANT AGG_VARIANT=eco2 FLOW_CORES=$cores ;;
+  *)
+    for round in eco eco2 eco3 eco4 eco5; do
+      step tile_$round make flow-tile-$round AGG_VARIANT=eco2 FLOW_CORES=$cores
+      [ "$round" = "$TILE_VARIANT" ] && break
+    done
+    ;;
+esac
 fi
 
 # SIGN-OFF

@@ -11,8 +11,8 @@ count register files and one 128x64 weight RAM).
 
 ![Routed tile](doc/layout.png)
 
-The routed tile of the hand-off, the top's first ECO round of the fourteenth pass (run "fourteenth
-pass, mpe_tile, variant eco" in `runs/index.rst`, 316.8 x 316.8 um): the four partitions are the dark
+The routed tile of the hand-off, the top's ECO round eco11 of the fifteenth pass (run "fifteenth
+pass, mpe_tile, variant eco11" in `runs/index.rst`, 316.8 x 316.8 um): the four partitions are the dark
 squares, with the four count register files (west) and the weight RAM (east) in the north strip.
 Colored cells are the top's units: update engine purple, ingress pink, ready queue blue, egress
 orange, counting green, broadcast red, read-back brown, register block cyan and register port olive;
@@ -24,11 +24,13 @@ from the top's final database, which prints the legend it used.
 The RTL was frozen at commit fe59803 (`doc/plan.rst`, RTL freeze). The register block is the one part of
 the RTL changed since the freeze (commit fb1c5ab); the partition's RTL is unchanged. The bench, coverage and mutant figures below come
 from `signoff run signoff/mpe_tile.toml --only design,bench,coverage,mutants` on commit 335c739, whose
-RTL and bench are those of the head, and were read again by both whole sign-off runs of the fourteenth
-pass. The layout figures come from the fourteenth pass (`runs/fourteenth-pass.rst`): the partition's
-eco2 and the top's first ECO round (eco), laid out from the head's RTL in the thirteenth and fourteenth
-passes on one build, with flow stages that are unchanged at the head except for the views (commit
-185b280), and judged whole by `signoff run ... --record` on both levels at that commit. The SRAM views are abstract and typical-only, so every figure that rests on them is an
+RTL and bench are those of the head, and were read again by the whole sign-off runs of the fourteenth
+and fifteenth passes. The partition's layout figures come from the fourteenth pass
+(`runs/fourteenth-pass.rst`): its eco2, judged by `signoff run ... --record` at commit 185b280. The
+top's come from the fifteenth pass (`runs/fifteenth-pass.rst`): its ECO round eco11 on the flow result
+of the thirteenth pass, made with the ECO stage of commit 881e268 (unchanged at the head for that
+round's settings) and judged by `signoff run signoff/mpe_tile.toml -D variant=eco11 --record` at
+commit c1e35a3, with the own checks on the same build. The SRAM views are abstract and typical-only, so every figure that rests on them is an
 estimate.
 
 | target (from the specification) | limit | measured | where it comes from |
@@ -39,20 +41,20 @@ estimate.
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
 | setup and hold, routed partition, every corner and mode, 5% OCV | no negative slack | eco2: setup +11.0 ps (SS), hold +4.6 ps (FF), both modes; SIGNOFF PASS | sign-off `slack`, partition |
-| setup and hold, routed top, every corner and mode | no negative slack | eco: setup +18.4 ps (SS), hold +3.3 ps (FF, both modes) | sign-off `slack`, top |
-| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | eco: every session passes, setup +15.96 ps, hold +3.33 ps (FF, both modes) | `make flat-timing` |
-| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | eco: 522.1 ps; skew 104.7 ps at SS, **missed**, 65.5 ps at FF; count register file 0 and 1 write clock pins +30.8 and +30.1 ps at SS, **missed**; every other partition pin, bank and SRAM pin within its budget (+2.4 to +29.3 ps at SS, +6.0 to +16.3 ps at FF) | `make clock-checks` |
-| port skew at port registers | 55.55 ps | eco: 39.5, 32.7 and 30.6 ps at SS, TT and FF | sign-off `clocks`, top |
+| setup and hold, routed top, every corner and mode | no negative slack | eco11: setup +21.5 ps (SS), hold +4.0 ps (FF, both modes) | sign-off `slack`, top |
+| flat tile, setup at SS, hold at SS and FF, both modes | no negative slack | eco11: every session passes, setup +15.96 ps, hold +2.44 ps (FF, shift) | `make flat-timing` |
+| insertion delay, skew, latency budgets (flat tile) | 595 ps, 100 ps, 30 ps | eco11: 522.1 ps; skew 105.6 ps at SS, **missed**, 66.5 ps at FF; every partition pin, bank and SRAM pin within its budget (-5.1 to +25.9 ps at SS, -3.4 to +15.2 ps at FF) | `make clock-checks` |
+| port skew at port registers | 55.55 ps | eco11: 34.1, 28.5 and 31.3 ps at SS, TT and FF | sign-off `clocks`, top |
 | partition utilization | 52% | 53.7% (eco2) | `make check-layout-agg` |
 | tile outline | square | 316.832 x 316.832 um | `doc/plan.rst`, Floorplan; `make check-layout-tile` |
-| static IR drop | 0.8% partition, 2.2% top | partition 0.43% (eco2); top 1.99% (VSS) and 1.93% (VDD) with the partitions' power counted (eco); estimates | sign-off `ir` |
-| power, workload | none | partition 26.8 mW (eco2); tile 145.3 mW (eco, each partition counted at its own run's 26.8 mW); estimates | sign-off `power` |
-| hold buffers | under 10% of cell area | partition 7.85% (eco2), top 6.08% (eco) | `make check-layout-agg`, `make check-layout-tile` |
+| static IR drop | 0.8% partition, 2.2% top | partition 0.43% (eco2); top 1.99% (VSS) and 1.93% (VDD) with the partitions' power counted (eco11); estimates | sign-off `ir` |
+| power, workload | none | partition 26.8 mW (eco2); tile 145.3 mW (eco11, each partition counted at its own run's 26.8 mW); estimates | sign-off `power` |
+| hold buffers | under 10% of cell area | partition 7.85% (eco2), top 6.07% (eco11) | `make check-layout-agg`, `make check-layout-tile` |
 | SLVT share | at most 25% | 0% at both levels | `make check-layout-agg`, `make check-layout-tile` |
 | reserved M6 tracks | one in three free | partition: no wire on them | `make check-layout-agg` |
-| DRC, LVS, routing | clean | partition eco2 and top eco clean (DRC deck of 258 rules, on 205 of 1,024 sampled windows at the top) | sign-off `drc`, `lvs`, `routing` |
-| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes; top eco: data slew 480 ps on 16 pins at SS (13 at TT and FF), **missed**; clock slew 98.9 ps at TT on 2 of 6,783 clock pins, **missed** | sign-off `electrical`, `clocks` |
-| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,378 scan flops, all shift through the routed tile (eco) | `make scan-shift` |
+| DRC, LVS, routing | clean | partition eco2 and top eco11 clean (DRC deck of 258 rules, on 205 of 1,024 sampled windows at the top) | sign-off `drc`, `lvs`, `routing` |
+| slew | 320 ps data, 60 ps clock at TT | partition eco2 passes; top eco11: data slew 385 ps on 6 pins at SS (4 at TT, 3 at FF), **missed**; clock slew 63.4 ps at TT on 1 of 6,783 clock pins, **missed** | sign-off `electrical`, `clocks` |
+| scan chains | at most 1,000 flops, one clock each | 25 chains, 19,378 scan flops, all shift through the routed tile (eco11) | `make scan-shift` |
 | mutants | 26 of 30 and 14 of 20 | both levels pass; the top's five survivors proved to change no output of their unit; the partition's two proved to change no output of the partition under the rules of its ports, and those rules proved on the top units that drive the ports, with one joining step argued (`runs/twelfth-pass.rst`) | sign-off `mutants`; `make formal-mutants` |
 | coverage | 90% of lines and branches | above 99% on both levels | sign-off `coverage` |
 | four-state run after reset | no unknown control output | pass | `make xcheck` |
@@ -63,11 +65,11 @@ The figures of earlier layouts stand in `runs/index.rst` and the run records.
 
 The partition is signed off: `signoff run signoff/mpe_agg.toml --record` on its hand-off variant eco2
 ended SIGNOFF PASS (27 checks passed, setup +11.0 ps, hold +4.6 ps, 26.8 mW) in the fourteenth pass.
-The top is not signed off: `signoff run signoff/mpe_tile.toml --record` on its hand-off variant eco,
-laid out from the head's RTL, ended SIGNOFF FAIL with 27 checks passed, `electrical` open (data slew,
-listed in `signoff/pending`) and `clocks` failed (clock slew on two pins, a miss first seen in this run
-and listed in `signoff/pending` since, which a run of `clocks` alone then read as open). Its levels check passes against the partition's own run on the
-same build, and both runs wrote their figures to `runs/signoff.csv`.
+The top is not signed off: `signoff run signoff/mpe_tile.toml -D variant=eco11 --record` on its
+hand-off variant eco11, laid out from the head's RTL, ended SIGNOFF OPEN with 27 checks passed and
+`electrical` and `clocks` open (data slew on 6 pins and clock slew on one pin, both listed in
+`signoff/pending`). Its levels check passes against the partition's own run on the same build, and
+both levels' runs wrote their figures to `runs/signoff.csv`.
 
 Closed:
 
@@ -79,8 +81,9 @@ Closed:
   is laid out and judged with that register block.
 - The partition, signed off on variant eco2 (its layout check passes too).
 - The top's layout of the head's RTL: routed clean, setup and hold met at sign-off and in flat timing
-  in every session, scan shift through all 25 chains, layout check, IR drop (1.99%) and power with the
-  partitions counted, LVS and the levels check against the partition's own run.
+  in every session, port skew, scan shift through all 25 chains, layout check, IR drop (1.99%) and
+  power with the partitions counted, LVS and the levels check against the partition's own run; every
+  partition, bank and SRAM clock pin within its budget in flat timing.
 - The hand-off views: `make handoff` collects GDS, netlist, SPEF, SDC, database, abstract and Liberty
   (SS and FF, and TT for the partition) of both levels; the hand-off variants are named once, in
   `signoff/handoff.toml`, so `signoff run` without `-D` judges the hand-off.
@@ -90,19 +93,21 @@ Closed:
 
 Open, largest first:
 
-- Top data slew: 16 pins over 320 ps at SS (13 at TT and FF), worst 480 ps, most on register block
-  nets that already run on M7 over the partitions, where no repeater can stand (`signoff/pending`).
-- Top clock slew: 98.9 ps at TT against 60 ps on 2 clock pins; the worst is the reset flop of
-  partition 3 in the channel between the partitions, clocked from a north-strip buffer 141 um away
-  (`signoff/pending`).
-- Flat clock checks at SS: skew 104.7 ps against 100 ps, and two count register file write clock pins
-  0.8 and 0.1 ps over their 30 ps budget; the ECO stage aims the SRAM pins at its session's mean, not
-  at the budget table's target, which the flat tile's mean exceeds by 10.4 ps.
+- Top data slew: 6 pins over 320 ps at SS (4 at TT, 3 at FF), worst 385 ps: a net that already ran on
+  M7 over a partition on the flow result, two nets across a partition that the ECO stage's late slew
+  repair made after it chose its trunks, and three nets up to 354 ps (`signoff/pending`).
+- Top clock slew: 63.4 ps at TT against 60 ps on 1 clock pin, the reset flop of partition 2 in the
+  channel between the partitions, which the ECO stage gave a clock buffer of its own halfway to its
+  driver, still about 76 um away (`signoff/pending`).
+- Flat clock checks at SS: skew 105.6 ps against 100 ps, from ten read-back node registers about
+  13 ps before the next earliest top flop to the update lanes' product registers (`signoff/pending`).
+  The ECO stage's early leaf step (`ECO_LEAF_EARLY_PS`, round eco12) aims at it, but no routed round
+  carries it: eco12 ran out of memory beside eco11.
 - Edge rate on evenly spread destinations in random order: under one message per cycle for every order
   measured (targets table, `signoff/pending`), from the partition's entry reserve (`doc/plan.rst`,
   Accumulation).
 - `make signoff` end to end from a clean checkout with the top passing: not run (the top does not
-  pass; its steps were run one by one on one build in the thirteenth and fourteenth passes).
+  pass; its steps were run one by one on one build in the thirteenth to fifteenth passes).
 - Routing only the changed nets on a routed database: the ECO stage's incremental route stopped on
   DRT-1231 (a scan pin of an unchanged cell, cause not found), and a clock mend that reroutes two nets
   alone (`make flow-tile-mend`) ended the router's first pass with 474 markers, mostly M1 and M2
@@ -156,10 +161,15 @@ Other targets:
                         partition's views and GDS of the hand-off variant (AGG_VARIANT); at the top the
                         stage first mends the clock tree (detours, port registers, partition and SRAM
                         clock pins), routes slow nets over the partitions on M6 and M7 (trunks), and
-                        routes the level along the old guides (eco is the hand-off variant); make flow-tile-eco3 to flow-tile-eco6 run
+                        routes the level along the old guides; make flow-tile-eco3 to flow-tile-eco6 run
                         the further rounds, each on the one before (eco5 the ninth pass's hand-off), and
                         flow-tile-eco8 and flow-tile-eco9 two more on eco5; make flow-tile-eco10c mends
                         eco9 on its routed database, routing only the nets that it changes
+    make flow-tile-eco11  a first round on the top's flow result with three more steps: far register
+                        clock pins get a clock buffer of their own, a pin delay cell that leaves its
+                        pin further from budget comes out again, and the long nets that the slew repair
+                        makes across a partition get trunks (the hand-off variant); make flow-tile-eco12
+                        adds delay cells on early clock leaves (not routed: out of memory beside eco11)
     make flow-tile-mend a clock buffer halfway along the clock wire of partition 3's reset flop on the
                         routed eco, routing only its two nets (variant mend); stopped in its first
                         routing pass, not part of make signoff
@@ -177,16 +187,16 @@ Other targets:
     make handoff        GDS, netlist, SPEF, SDC, database, abstract (LEF) and Liberty for each corner of
                         both levels' hand-off variants, in build/handoff
 
-Rounds and stages that the hand-off no longer needs stay in the tree: the top's eco2 to eco6, eco8,
-eco9 and eco10c, the balance, balanced and grid variants, and the clock mend. CI runs none of them,
-and `make signoff` builds only the rounds up to the hand-off variants (the partition's eco and eco2,
-the top's eco). Each reads the current ECO stage, which has changed since most of them ran, so a
+Rounds and stages that the hand-off no longer needs stay in the tree: the top's eco, eco2 to eco6,
+eco8, eco9, eco10c and eco12, the balance, balanced and grid variants, and the clock mend. CI runs
+none of them, and `make signoff` builds only the rounds up to the hand-off variants (the partition's
+eco and eco2, the top's eco11, which stands on the flow result alone). Each reads the current ECO stage, which has changed since most of them ran, so a
 round repeats its record only at the commit of the stage it was made with, which its run record
-names: eco3 and eco4 at 888ce58, eco5 and eco6 at 746621f, eco8 at 7f97a57, eco9 at 779d66c, eco10c at
+names: the top's eco (the fourteenth pass's hand-off) at 1eb0abf, eco3 and eco4 at 888ce58, eco5 and eco6 at 746621f, eco8 at 7f97a57, eco9 at 779d66c, eco10c at
 fa2d4e2, the top's eco2 of the twelfth pass at 6e803b1, the balance stage at 8bfb1fc and the balanced
 round at 63990ac, the grid variants at cd942e9, the clock mend at 2377170.
 
-The hand-off variants (partition eco2, top eco) are named once, in `signoff/handoff.toml`, which both
+The hand-off variants (partition eco2, top eco11) are named once, in `signoff/handoff.toml`, which both
 sign-off configurations include and make reads: `signoff run signoff/mpe_tile.toml` without `-D` judges
 the hand-off, and `-D variant=NAME`, `-D agg=NAME` (or `AGG_VARIANT` and `TILE_VARIANT` on make's command
 line) judge another.
