@@ -117,7 +117,9 @@ two open checks, each matched by its row in ``signoff/pending``:
   partition 3 (98.9 ps on eco) is under the limit.
 
 The pending rows were rewritten to these figures after the run; the run itself read the rows of the
-fourteenth pass, which name the same items.
+fourteenth pass, which name the same items. With the new rows and eco11 named in
+``signoff/handoff.toml``, ``signoff run signoff/mpe_tile.toml --only clocks,electrical -j 4`` (9 min,
+without ``-D``) read both checks as open on eco11 against the new rows.
 
 Own checks on eco11
 -------------------
