@@ -64,7 +64,8 @@ constraints assume, 5% OCV) puts the mean clock arrival at the tile's own regist
 the latest arrival is 522.1 ps at SS and 317.9 ps at FF, and the skew is 105.6 ps at SS and 66.5 ps
 at FF. The tile's Liberty views are written without a driving cell on ``clk``, which the chip's
 own buffer replaces. The BUFx4 accounts for about 50 ps of the figures above at SS: in one session
-at SS on the fourteenth pass's layout, whose latest flop is the same, the latest flop's clock arrives 471.7 ps after the pin without it and 522.1 ps with it.
+at SS on the fourteenth pass's layout, whose latest flop is the same, the latest flop's clock
+arrives 471.7 ps after the pin without it and 522.1 ps with it.
 
 Scan
 ====

@@ -205,8 +205,9 @@ and with it the partition's credits. The rate depends on the order. Over 200 ran
 four cycles after it reaches the pin, the tile takes 985.2 to 998.4 messages per 1,000 cycles, 993.0 on
 average, with 5 to 46 cycles in which the router holds a message and no credit
 (``scripts/random_order_rate.py``; the bench's random run prints the figure of its own order). This
-misses the target of one message per cycle. Meeting it needs entries beyond the edges in flight, or a reserve that counts only the sums
-that can still lose their bank, and the partition's layout would follow.
+misses the target of one message per cycle. Meeting it needs entries beyond the edges in flight, or
+a reserve that counts only the sums that can still lose their bank, and the partition's layout
+would follow.
 
 Partition input to accumulator write is seven stages, P0 to P6, against the limit of 8 cycles.
 
