@@ -203,7 +203,12 @@ proc split_sinks {inst} {
 }
 
 # SCOPE is all, clock (drivers of clock nets) or data (the others).
+# With ECO_TRUNK_DRIVER_PS, a trunk net's driver is judged against that limit in place of ECO_SLEW_PS,
+# and is never split (a twin's net would be routed round the partitions): a trunk is estimated on M7
+# alone, without its vias and its M6 comb, and on the fifteenth pass's top three trunk nets read 0.331
+# to 0.354 ns against 0.32 ns at SS at sign-off.
 proc upsize_slow_drivers {{scope all}} {
+  set trunk_limit [expr {[info exists ::env(ECO_TRUNK_DRIVER_PS)] && $::env(ECO_TRUNK_DRIVER_PS) ne "" ? $::env(ECO_TRUNK_DRIVER_PS) : ""}]
   for {set round 1} {$round <= 4} {incr round} {
     set slow {}
     foreach cell [concat [get_cells -hierarchical -filter "ref_name =~ BUF*"] [get_cells -hierarchical -filter "ref_name =~ ICG*"]] {
@@ -222,13 +227,21 @@ proc upsize_slow_drivers {{scope all}} {
         if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
       }
       set limit [expr {$clock ? $::env(ECO_CLOCK_SLEW_PS) : $::env(ECO_SLEW_PS)}]
-      if {$worst > $limit} { lappend slow [list $inst $worst $limit] }
+      set trunk [expr {$db_net ne "NULL" && [dict exists $::trunk_nets [$db_net getName]]}]
+      if {$trunk && !$clock && $trunk_limit ne ""} { set limit $trunk_limit }
+      if {$worst > $limit} { lappend slow [list $inst $worst $limit $trunk] }
     }
     if {![llength $slow]} break
     foreach entry $slow {
-      lassign $entry inst worst limit
+      lassign $entry inst worst limit trunk
       set from [[$inst getMaster] getName]
       set to [next_drive $from]
+      if {$to eq "" && $trunk && $trunk_limit ne ""} {
+        if {[dict exists $::eco_split [$inst getName]]} continue
+        dict set ::eco_split [$inst getName] ""
+        puts [format "ECO: %s (%s) drives trunk sinks at %.1f ps against %.1f ps at the top of its family, kept" [$inst getName] $from $worst $limit]
+        continue
+      }
       if {$to eq ""} {
         if {[dict exists $::eco_split [$inst getName]]} continue
         dict set ::eco_split [$inst getName] ""
@@ -801,8 +814,9 @@ proc partition_pins_on_budget {} {
 # FAR CLOCK SINKS
 # With ECO_CLOCK_FAR_UM, the register clock pins of a clock net that lie further than that from its
 # driver (Manhattan distance) get a clock buffer of their own (ECO_CLOCK_FAR_CELL) on the driver's net,
-# halfway between the driver and their centre, or at the nearest point outside a partition that covers
-# that place. On the fourteenth pass's top the reset flop of partition 3 stood in the channel 141 um from
+# the share ECO_CLOCK_FAR_SHARE (0.5 unless set) of the way from the driver to their centre, or at the
+# nearest point outside a partition that covers that place. Halfway left the fifteenth pass's reset flop
+# of partition 2 at 63.4 ps of clock slew at TT against 60 ps, 76 um behind its buffer on low metal. On the fourteenth pass's top the reset flop of partition 3 stood in the channel 141 um from
 # its north-strip clock buffer, and read 98.9 ps of clock slew at TT against 60 ps: the driver step had
 # split the net, but a twin beside the driver took the near sinks and left the far flop where it was.
 # Such flops are early (that one came 94 ps before the mean), so the buffer's delay costs no skew.
@@ -813,6 +827,8 @@ proc far_clock_sinks {far_um master_name} {
   if {$master eq "NULL"} { error "ECO: no clock buffer $master_name" }
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$far_um * $dbu}]
+  set share [expr {[info exists ::env(ECO_CLOCK_FAR_SHARE)] && $::env(ECO_CLOCK_FAR_SHARE) ne "" ? $::env(ECO_CLOCK_FAR_SHARE) : 0.5}]
+  if {$share <= 0 || $share >= 1} { error "ECO: ECO_CLOCK_FAR_SHARE $share lies outside 0 to 1" }
   set parts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend parts [$inst getBBox] }
@@ -846,8 +862,8 @@ proc far_clock_sinks {far_um master_name} {
       incr sum_x [lindex $sink 1]
       incr sum_y [lindex $sink 2]
     }
-    set x [expr {($dx + $sum_x / [llength $far]) / 2}]
-    set y [expr {($dy + $sum_y / [llength $far]) / 2}]
+    set x [expr {round($dx + $share * ($sum_x / [llength $far] - $dx))}]
+    set y [expr {round($dy + $share * ($sum_y / [llength $far] - $dy))}]
     # Out of a partition by the shortest way.
     foreach part $parts {
       if {$x <= [$part xMin] || $x >= [$part xMax] || $y <= [$part yMin] || $y >= [$part yMax]} continue
@@ -1007,6 +1023,13 @@ if {[info exists ::env(ECO_SPEF)]} {
 source $::env(MPE_FLOW_DIR)/scan_control.tcl
 set touched [buffer_scan_outputs]
 repair_scan_enable $::env(ECO_FROM)/6_final.sdc
+# Its slew repair runs on placement estimates and splits long data nets too: on the fifteenth pass's
+# top two register block nets that it made (under u_regs/wire12799) were routed round a partition at
+# 0.350 and 0.368 ns against 0.32 ns at SS. With ECO_TRUNK_NEW_UM, the new long nets get trunks here
+# as well.
+if {[info exists ::env(ECO_TRUNK_NEW_UM)] && $::env(ECO_TRUNK_NEW_UM) ne "" && [info exists ::env(ECO_SPEF)]} {
+  set ::trunk_nets [trunk_new_nets $::trunk_nets $::old_pins]
+}
 foreach name $::marker_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "ECO: net $name of the input's markers is gone" }

@@ -39,8 +39,12 @@ proc trunk_net_pins {net} {
 # 288 ps at SS on the fourth round's extraction, still routed round the partitions, came out at 334 to
 # 355 ps. A net that already has guides on M7 (a trunk of an earlier round) keeps its extraction, so
 # that the stage's driver steps see its real slew: the fifth round's clock trunk to u_egress/out_valid
-# read 61.9 ps at TT where its estimate on M7 had been under 60 ps. Returns a dict of net name to its
-# worst slew.
+# read 61.9 ps at TT where its estimate on M7 had been under 60 ps. On the flow's own result, whose M7
+# guides are the global router's and no trunk's, ECO_TRUNK_M7_SINKS = N judges a data net with at most
+# N sinks like any other: on the fifteenth pass's top, net6750 (a BUFx16f to one buffer across the
+# read-back partition) kept its global route and came out at 0.385 ns against 0.32 ns at SS, and neither
+# the slew repair (its estimate lies under the limit) nor the driver step (no stronger BUFx*f) mends
+# such a net. Returns a dict of net name to its worst slew.
 # With ECO_TRUNK_CLOCK_WIRE_PS, a clock net is slow too where its wire to a late branch takes longer than
 # that at SS (trunk_clock_wire below): the late subtrees come earlier and the early ones stay. On the
 # fifth round's top, such wires of 20 to 69 ps on eleven clock nets above the register block's and the
@@ -61,11 +65,13 @@ proc trunk_slow_nets {} {
     set mean [top_flop_mean]
     set offsets [clock_net_offsets [clock_leaf_offsets $mean]]
   }
+  set m7_sinks [expr {[info exists ::env(ECO_TRUNK_M7_SINKS)] && $::env(ECO_TRUNK_M7_SINKS) ne "" ? $::env(ECO_TRUNK_M7_SINKS) : -1}]
   foreach net [get_nets -hierarchical *] {
     set db_net [sta::sta_to_db_net $net]
     if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] ni {SIGNAL CLOCK}} continue
     set name [$db_net getName]
     if {[dict exists $slow $name] || [llength [$db_net getBTerms]]} continue
+    set sinks [llength [get_pins -of_objects $net -filter "direction == input"]]
     set clock [expr {[$db_net getSigType] eq "CLOCK"}]
     set limit [expr {$clock ? $::env(ECO_CLOCK_SLEW_PS) : $::env(ECO_TRUNK_SLEW_PS)}]
     set worst 0.0
@@ -87,8 +93,10 @@ proc trunk_slow_nets {} {
     lassign $box x0 y0 x1 y1
     set span [expr {$x1 - $x0 + $y1 - $y0}]
     set on_m7 0
-    foreach guide [$db_net getGuides] {
-      if {[[$guide getLayer] getName] eq "M7"} { set on_m7 1 }
+    if {$clock || $sinks > $m7_sinks} {
+      foreach guide [$db_net getGuides] {
+        if {[[$guide getLayer] getName] eq "M7"} { set on_m7 1 }
+      }
     }
     set reason ""
     if {$on_m7} { set reason "already on M7" } elseif {$macro} { set reason "a macro pin" } elseif {$drivers != 1} { set reason "$drivers drivers" } elseif {$span < $min_span} {

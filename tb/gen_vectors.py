@@ -510,9 +510,11 @@ def run_updates(script):
     script.read(model.REG_COUNT + nodes[0])
 
 
-def run_random(script):
+def run_random(script, rounds_in_progress=False):
     """Uniformly random destinations over 96 nodes whose degrees average 128, so updates keep up, then
-    all nodes in one random order for the rate."""
+    all nodes in one random order for the rate. With rounds_in_progress, every node first gets one edge
+    (nodes in turn, then the tile idle), so that each edge of the measured stream adds to a sum in
+    progress and reads its bank; the order is the same as without."""
     script.option("credit_delay", 2)
     script.option("out_credits", 6)
     script.option("drain_delay", 3)
@@ -537,9 +539,13 @@ def run_random(script):
             script.set_expected(node, 0xFFFF)
         script.wait_reg()
     script.sync()
-    script.option("credit_delay", 4)
     order = list(range(model.NODES))
     script.rng.shuffle(order)
+    if rounds_in_progress:
+        for node in range(model.NODES):
+            script.message(node)
+        script.sync()
+    script.option("credit_delay", 4)
     script.stream("random_order", 3 * len(order))
     for _ in range(3):
         for node in order:
