@@ -14,9 +14,9 @@ processing for GNNs", section II-A). It is computed upstream, and the tile only 
 The tile is built in ASAP7 with OpenROAD-flow-scripts for a 900 MHz core clock (1.111 ns). Its
 targets are one edge message per cycle on evenly spread destinations and one node update per 64
 cycles. Evenly spread destinations are all 1,024 nodes in random order, each once in every 1,024
-messages. The tile meets the edge target with the nodes in turn, but in random order it takes 985 to
-998 messages per 1,000 cycles depending on the order, 993 on average (Accumulation), a miss that is
-listed. We build it on two levels:
+messages. The tile meets the edge target with the nodes in turn, but in random order, with every
+edge adding to a sum in progress, it takes 978 to 997 messages per 1,000 cycles depending on the
+order, 989 on average (Accumulation), a miss that is listed. We build it on two levels:
 
 - ``mpe_agg``, the aggregation partition, hardened once and placed four times as ``u_agg0`` to
   ``u_agg3``. Partition k holds features 4k to 4k+3 of every node.
@@ -201,11 +201,14 @@ partition loses an edge cycle (review case S7).
 In random order the banks meet at random. A P6 write then loses to a P2 read of its bank about one
 cycle in four and takes an entry, and when a second sum waits at the same time, admission stops
 and with it the partition's credits. The rate depends on the order. Over 200 random orders of the
-1,024 nodes, each sent three times (3,072 messages) with the router turning each credit into a message
-four cycles after it reaches the pin, the tile takes 985.2 to 998.4 messages per 1,000 cycles, 993.0 on
-average, with 5 to 46 cycles in which the router holds a message and no credit
-(``scripts/random_order_rate.py``; the bench's random run prints the figure of its own order). This
-misses the target of one message per cycle. Meeting it needs entries beyond the edges in flight, or
+1,024 nodes, each sent three times (3,072 messages) after one edge to every node, so that every edge
+adds to a sum in progress, with the router turning each credit into a message four cycles after it
+reaches the pin, the tile takes 977.7 to 997.4 messages per 1,000 cycles, 989.4 on average, with 8 to
+70 cycles in which the router holds a message and no credit (``scripts/random_order_rate.py``). An
+edge that starts its node's round reads no bank (P2), so a stream of new rounds runs faster: with
+about a third of the edges starting their round, as in the bench's random run, which prints the
+figure of its own order, the same orders take 985 to 998. This misses the target of one message per
+cycle. Meeting it needs entries beyond the edges in flight, or
 a reserve that counts only the sums that can still lose their bank, and the partition's layout
 would follow.
 

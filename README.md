@@ -36,7 +36,7 @@ estimate.
 | target (from the specification) | limit | measured | where it comes from |
 |---|---|---|---|
 | edge messages on evenly spread destinations, nodes in turn | 1000 per 1,000 cycles | 1000.0, no link stall in 7,552 messages | bench run `workload` |
-| edge messages on evenly spread destinations, all 1,024 nodes in random order | 1000 per 1,000 cycles | 985.2 to 998.4 depending on the order (mean 993.0 over 200 orders), with 5 to 46 cycles with a message and no credit in 3,072 messages; **missed**, listed in `signoff/pending` | bench run `random`, over 200 orders by `scripts/random_order_rate.py` |
+| edge messages on evenly spread destinations, all 1,024 nodes in random order | 1000 per 1,000 cycles | 977.7 to 997.4 depending on the order (mean 989.4 over 200 orders) with every edge adding to a sum in progress, 8 to 70 cycles with a message and no credit in 3,072 messages; **missed**, listed in `signoff/pending` | over 200 orders by `scripts/random_order_rate.py`; bench run `random` prints its own order's figure |
 | node updates | one per 64 cycles | 64.00 | bench run `updates` |
 | partition input to accumulator write | at most 8 cycles | 7 cycles | RTL stages P0 to P6 |
 | read-back, top request to data at the top | at most 7 cycles | 5 cycles | RTL, checked by an assertion in every run |
