@@ -862,8 +862,9 @@ proc far_clock_sinks {far_um master_name} {
       incr sum_x [lindex $sink 1]
       incr sum_y [lindex $sink 2]
     }
-    set x [expr {round($dx + $share * ($sum_x / [llength $far] - $dx))}]
-    set y [expr {round($dy + $share * ($sum_y / [llength $far] - $dy))}]
+    # At the default share this is (driver + centre) / 2 in whole database units, as before the share.
+    set x [expr {$dx + int(floor($share * ($sum_x / [llength $far] - $dx)))}]
+    set y [expr {$dy + int(floor($share * ($sum_y / [llength $far] - $dy)))}]
     # Out of a partition by the shortest way.
     foreach part $parts {
       if {$x <= [$part xMin] || $x >= [$part xMax] || $y <= [$part yMin] || $y >= [$part yMax]} continue
@@ -1025,9 +1026,10 @@ set touched [buffer_scan_outputs]
 repair_scan_enable $::env(ECO_FROM)/6_final.sdc
 # Its slew repair runs on placement estimates and splits long data nets too: on the fifteenth pass's
 # top two register block nets that it made (under u_regs/wire12799) were routed round a partition at
-# 0.350 and 0.368 ns against 0.32 ns at SS. With ECO_TRUNK_NEW_UM, the new long nets get trunks here
-# as well.
-if {[info exists ::env(ECO_TRUNK_NEW_UM)] && $::env(ECO_TRUNK_NEW_UM) ne "" && [info exists ::env(ECO_SPEF)]} {
+# 0.350 and 0.368 ns against 0.32 ns at SS. With ECO_TRUNK_SCAN_NETS (and ECO_TRUNK_NEW_UM), the new
+# long nets get trunks here as well.
+if {[info exists ::env(ECO_TRUNK_SCAN_NETS)] && $::env(ECO_TRUNK_SCAN_NETS) && [info exists ::env(ECO_SPEF)]} {
+  if {![info exists ::env(ECO_TRUNK_NEW_UM)] || $::env(ECO_TRUNK_NEW_UM) eq ""} { error "ECO: ECO_TRUNK_SCAN_NETS needs ECO_TRUNK_NEW_UM" }
   set ::trunk_nets [trunk_new_nets $::trunk_nets $::old_pins]
 }
 foreach name $::marker_nets {

@@ -157,9 +157,12 @@ $(eval $(call TILE_ROUND,eco12,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx
 # eco13 is eco12 with the fifteenth pass's remaining slew misses carried as well: a data net with one
 # sink that the flow's global route put on M7 is judged for a trunk like any other (ECO_TRUNK_M7_SINKS),
 # a trunk's driver is sized against 240 ps (ECO_TRUNK_DRIVER_PS), the nets that the scan control's slew
-# repair makes get trunks too (with ECO_TRUNK_NEW_UM), and a far flop's clock buffer stands 0.7 of the
-# way to it (ECO_CLOCK_FAR_SHARE).
-$(eval $(call TILE_ROUND,eco13,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100 ECO_LEAF_EARLY_PS=50 ECO_TRUNK_M7_SINKS=1 ECO_TRUNK_DRIVER_PS=240 ECO_CLOCK_FAR_SHARE=0.7))
+# repair makes get trunks too (ECO_TRUNK_SCAN_NETS), and a far flop's clock buffer stands 0.7 of the
+# way to it (ECO_CLOCK_FAR_SHARE). Routed clean; the clock slew and the flat skew passed, data slew
+# fell to 3 pins, but hold at FF failed by 5.1 ps at sign-off (12.0 ps flat) on read-back sums whose
+# clock net the early leaf step had changed and the whole route then took the long way, so it is not
+# the hand-off.
+$(eval $(call TILE_ROUND,eco13,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100 ECO_LEAF_EARLY_PS=50 ECO_TRUNK_M7_SINKS=1 ECO_TRUNK_DRIVER_PS=240 ECO_CLOCK_FAR_SHARE=0.7 ECO_TRUNK_SCAN_NETS=1))
 
 # GRID STAGES
 # The ECO stage's supply grid alone on a routed level (ECO_GRID_ONLY), as variant grid: no signal net
