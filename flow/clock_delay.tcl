@@ -40,3 +40,22 @@ proc clock_delay_before {iterm master name} {
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
 }
+
+# A buffer between a clock driver's output pin and its net, placed at the pin: the driver then drives the
+# buffer alone, on a new net of the given name with "_net" appended, and the buffer drives the old net,
+# so that the net above the driver keeps its pins (and with them its wires and extraction). The caller
+# estimates the parasitics again.
+proc clock_delay_after {iterm master name} {
+  set block [ord::get_db_block]
+  set old [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $old
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}

@@ -135,13 +135,28 @@ proc leaf_delay_cells {leaf low high early_bound late_bound} {
     return 0
   }
   set leaf_inst [$block findInst $leaf]
-  set iterm [$leaf_inst findITerm A]
-  if {$iterm eq "NULL"} { set iterm [$leaf_inst findITerm CLK] }
+  # With ECO_LEAF_DELAY_BELOW, the cells go between the leaf and its flops, so that the net above the
+  # leaf keeps its pins: on the sixteenth pass's round eco13 a cell at the input of a read-back leaf
+  # changed the pins of its 14-leaf parent net, whose new global route took the long way, and the
+  # leaves behind it came up to 93 ps later at FF (hold -5.1 ps at sign-off).
+  set below [expr {[info exists ::env(ECO_LEAF_DELAY_BELOW)] && $::env(ECO_LEAF_DELAY_BELOW)}]
+  if {$below} {
+    set iterm [$leaf_inst findITerm Y]
+    if {$iterm eq "NULL"} { set iterm [$leaf_inst findITerm GCLK] }
+  } else {
+    set iterm [$leaf_inst findITerm A]
+    if {$iterm eq "NULL"} { set iterm [$leaf_inst findITerm CLK] }
+  }
+  if {$iterm eq "NULL"} { error "ECO: leaf $leaf has no clock pin to delay" }
   set number 0
   for {set k 0} {$k < $count} {incr k} {
     while {[$block findInst "eco_shift_delay_$number"] ne "NULL" ||
            [$block findNet "eco_shift_delay_${number}_net"] ne "NULL"} { incr number }
-    clock_delay_before $iterm $master "eco_shift_delay_$number"
+    if {$below} {
+      clock_delay_after $iterm $master "eco_shift_delay_$number"
+    } else {
+      clock_delay_before $iterm $master "eco_shift_delay_$number"
+    }
   }
   puts [format "ECO: leaf %s at %+.1f to %+.1f ps gets %d delay cells" $leaf $low $high $count]
   return $count
