@@ -734,6 +734,21 @@ level's utilization (cells and macros over the core).
      - 18,459 (first pass)
      - not read
      - `fifteenth-pass.rst`
+   * - sixteenth pass, mpe_tile, variant eco13
+     - mpe_tile
+     - commit fb1c5ab
+     - first ECO round on the thirteenth pass's base with eco11's steps, the early leaf step and the
+       remaining slew steps, routed whole (16,403, 1,644, 1,222, 40, 4, 4, 0 markers; 2 h 42 min of
+       detailed route at 8 threads); sign-off with ``--record``: SIGNOFF FAIL, 26 passed, hold at FF
+       -5.1 ps (31 endpoints), clock checks pass (flat skew 94.2 ps), data slew 0.358 ns on 3 pins; not
+       the hand-off
+     - +19.42
+     - 0
+     - -5.07
+     - none
+     - 0
+     - 5,838 um2 (sign-off)
+     - `sixteenth-pass.rst`
 
 Slack, overflow and DRC of the full pass are the sign-off command's figures on the routed layout with
 extracted parasitics, except where marked (flow), which are the flow's own report at the stage reached.

@@ -30,7 +30,10 @@ and fifteenth passes. The partition's layout figures come from the fourteenth pa
 top's come from the fifteenth pass (`runs/fifteenth-pass.rst`): its ECO round eco11 on the flow result
 of the thirteenth pass, made with the ECO stage of commit 881e268 (unchanged at the head for that
 round's settings) and judged by `signoff run signoff/mpe_tile.toml -D variant=eco11 --record` at
-commit c1e35a3, with the own checks on the same build. The SRAM views are abstract and typical-only, so every figure that rests on them is an
+commit c1e35a3, with the own checks on the same build. The random-order edge rate comes from the
+sixteenth pass (`runs/sixteenth-pass.rst`), measured by `scripts/random_order_rate.py` at commit
+059e5f5. The sixteenth pass also routed and judged a further top round, eco13, which is not the
+hand-off (below). The SRAM views are abstract and typical-only, so every figure that rests on them is an
 estimate.
 
 | target (from the specification) | limit | measured | where it comes from |
@@ -95,14 +98,21 @@ Open, largest first:
 
 - Top data slew: 6 pins over 320 ps at SS (4 at TT, 3 at FF), worst 385 ps: a net that already ran on
   M7 over a partition on the flow result, two nets across a partition that the ECO stage's late slew
-  repair made after it chose its trunks, and three nets up to 354 ps (`signoff/pending`).
+  repair made after it chose its trunks, and three nets up to 354 ps (`signoff/pending`). Round eco13
+  took the first three under the limit and left 3 pins at SS (worst 358 ps: a BUFx3 placement buffer
+  to one gate 135 um away across a partition, and two trunks driven by BUFx3 placement buffers).
 - Top clock slew: 63.4 ps at TT against 60 ps on 1 clock pin, the reset flop of partition 2 in the
   channel between the partitions, which the ECO stage gave a clock buffer of its own halfway to its
-  driver, still about 76 um away (`signoff/pending`).
+  driver, still about 76 um away (`signoff/pending`). On eco13, whose far buffer stands 0.7 of the
+  way to the flop, the clock slew passes (42.2 ps).
 - Flat clock checks at SS: skew 105.6 ps against 100 ps, from ten read-back node registers about
   13 ps before the next earliest top flop to the update lanes' product registers (`signoff/pending`).
-  The ECO stage's early leaf step (`ECO_LEAF_EARLY_PS`, round eco12) aims at it, but no routed round
-  carries it: eco12 ran out of memory beside eco11.
+  Round eco13 carried the ECO stage's early leaf step (`ECO_LEAF_EARLY_PS`) and met it (94.2 ps at
+  SS), but its delay cell at a read-back leaf's input changed the pins of the leaf's 14-leaf parent
+  net, whose new global route took the long way: the leaves behind it came late at FF, and hold failed
+  by 5.1 ps at sign-off (12.0 ps flat) on read-back sums, so eco13 is not the hand-off. The setting
+  `ECO_LEAF_DELAY_BELOW` puts the cells below the leaf instead, keeping the parent net; it is tried
+  only in a probe session, not in a routed round.
 - Edge rate on evenly spread destinations in random order: under one message per cycle for every order
   measured (targets table, `signoff/pending`), from the partition's entry reserve (`doc/plan.rst`,
   Accumulation).
@@ -143,7 +153,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the lock comparison, the model's self-test, the document build, the bench, coverage and mutants on
 both levels through `signoff run --only`, the mutant proofs and their bad cases, the partition flow through global placement with the floorplan, scan, macro and
-supply check, and `signoff run --early` on both levels. It took 64 minutes in CI at the last landing (3,848 s).
+supply check, and `signoff run --early` on both levels. It took 56 minutes in CI at the last landing (3,361 s).
 
 Other targets:
 
@@ -169,7 +179,9 @@ Other targets:
                         clock pins get a clock buffer of their own, a pin delay cell that leaves its
                         pin further from budget comes out again, and the long nets that the slew repair
                         makes across a partition get trunks (the hand-off variant); make flow-tile-eco12
-                        adds delay cells on early clock leaves (not routed: out of memory beside eco11)
+                        adds delay cells on early clock leaves (not routed: out of memory beside eco11);
+                        make flow-tile-eco13 adds those and the remaining slew steps (routed, hold
+                        misses at FF, not the hand-off)
     make flow-tile-mend a clock buffer halfway along the clock wire of partition 3's reset flop on the
                         routed eco, routing only its two nets (variant mend); stopped in its first
                         routing pass, not part of make signoff
@@ -188,11 +200,11 @@ Other targets:
                         both levels' hand-off variants, in build/handoff
 
 Rounds and stages that the hand-off no longer needs stay in the tree: the top's eco, eco2 to eco6,
-eco8, eco9, eco10c and eco12, the balance, balanced and grid variants, and the clock mend. CI runs
+eco8, eco9, eco10c, eco12 and eco13, the balance, balanced and grid variants, and the clock mend. CI runs
 none of them, and `make signoff` builds only the rounds up to the hand-off variants (the partition's
 eco and eco2, the top's eco11, which stands on the flow result alone). Each reads the current ECO stage, which has changed since most of them ran, so a
 round repeats its record only at the commit of the stage it was made with, which its run record
-names: the top's eco (the fourteenth pass's hand-off) at 1eb0abf, eco3 and eco4 at 888ce58, eco5 and eco6 at 746621f, eco8 at 7f97a57, eco9 at 779d66c, eco10c at
+names: the top's eco13 at 059e5f5, the top's eco (the fourteenth pass's hand-off) at 1eb0abf, eco3 and eco4 at 888ce58, eco5 and eco6 at 746621f, eco8 at 7f97a57, eco9 at 779d66c, eco10c at
 fa2d4e2, the top's eco2 of the twelfth pass at 6e803b1, the balance stage at 8bfb1fc and the balanced
 round at 63990ac, the grid variants at cd942e9, the clock mend at 2377170.
 
