@@ -993,6 +993,9 @@ if {[info exists ::env(ECO_SPEF)]} {
     report_worst_slack -max
     report_worst_slack -min
   }
+  if {$trunks && [info exists ::env(ECO_TRUNK_MIN_DRIVE)] && $::env(ECO_TRUNK_MIN_DRIVE) ne ""} {
+    if {[trunk_driver_floor $::trunk_nets $::env(ECO_TRUNK_MIN_DRIVE)]} { eco_refresh }
+  }
   # Setup is repaired by sizing and pin swaps alone: a buffer move builds its tree from global routes,
   # which the incremental global route does not hold for routed nets (RSZ-0074 on a cloned gate's net).
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -skip_gate_cloning -skip_buffering
@@ -1031,6 +1034,9 @@ repair_scan_enable $::env(ECO_FROM)/6_final.sdc
 if {[info exists ::env(ECO_TRUNK_SCAN_NETS)] && $::env(ECO_TRUNK_SCAN_NETS) && [info exists ::env(ECO_SPEF)]} {
   if {![info exists ::env(ECO_TRUNK_NEW_UM)] || $::env(ECO_TRUNK_NEW_UM) eq ""} { error "ECO: ECO_TRUNK_SCAN_NETS needs ECO_TRUNK_NEW_UM" }
   set ::trunk_nets [trunk_new_nets $::trunk_nets $::old_pins]
+  if {[info exists ::env(ECO_TRUNK_MIN_DRIVE)] && $::env(ECO_TRUNK_MIN_DRIVE) ne ""} {
+    trunk_driver_floor $::trunk_nets $::env(ECO_TRUNK_MIN_DRIVE)
+  }
 }
 foreach name $::marker_nets {
   set net [$block findNet $name]

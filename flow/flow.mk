@@ -163,6 +163,10 @@ $(eval $(call TILE_ROUND,eco12,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx
 # clock net the early leaf step had changed and the whole route then took the long way, so it is not
 # the hand-off.
 $(eval $(call TILE_ROUND,eco13,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100 ECO_LEAF_EARLY_PS=50 ECO_TRUNK_M7_SINKS=1 ECO_TRUNK_DRIVER_PS=240 ECO_CLOCK_FAR_SHARE=0.7 ECO_TRUNK_SCAN_NETS=1))
+# eco14 is eco13 with the early leaves' delay cells below the leaf (ECO_LEAF_DELAY_BELOW), so that the
+# read-back tree's parent net keeps its route, and trunk drivers of at least BUFx6f (ECO_TRUNK_MIN_DRIVE).
+# Both steps were tried in probe sessions only; the round has not run.
+$(eval $(call TILE_ROUND,eco14,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100 ECO_LEAF_EARLY_PS=50 ECO_TRUNK_M7_SINKS=1 ECO_TRUNK_DRIVER_PS=240 ECO_CLOCK_FAR_SHARE=0.7 ECO_TRUNK_SCAN_NETS=1 ECO_LEAF_DELAY_BELOW=1 ECO_TRUNK_MIN_DRIVE=6))
 
 # GRID STAGES
 # The ECO stage's supply grid alone on a routed level (ECO_GRID_ONLY), as variant grid: no signal net

@@ -112,6 +112,38 @@ proc trunk_slow_nets {} {
   return $slow
 }
 
+# With ECO_TRUNK_MIN_DRIVE, a trunk net's buffer driver is moved up its family (next_drive of the ECO
+# stage) to at least that drive strength. A trunk is estimated on M7 alone, without its M6 comb, its pin
+# stacks and its vias, so the driver step does not see such a net as slow: on the sixteenth pass's round
+# eco13 two trunks from BUFx3 placement buffers (u_broadcast/net6356 and net6389) read under 240 ps in the
+# session and 0.343 and 0.326 ns against 0.32 ns at SS at sign-off. Returns the number of drivers sized.
+proc trunk_driver_floor {trunks min_drive} {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach name [dict keys $trunks] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set from [[$inst getMaster] getName]
+    if {![regexp {^BUFx(\d+)} $from -> drive]} continue
+    set to $from
+    while {$drive < $min_drive} {
+      set next [next_drive $to]
+      if {$next eq ""} break
+      set to $next
+      regexp {^BUFx(\d+)} $to -> drive
+    }
+    if {$to eq $from} continue
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr sized
+    puts "ECO: trunk net $name, driver [$inst getName] $from -> $to"
+  }
+  puts "ECO: $sized trunk drivers sized to at least drive $min_drive"
+  return $sized
+}
+
 # The long nets that the stage's own repairs make or change, with ECO_TRUNK_NEW_UM: a data net that is
 # new or has other pins than on the routed level, one driver, no port or macro pin, pins spanning at
 # least that many microns (half perimeter) over a box that overlaps a partition. Such a net has no
