@@ -146,7 +146,12 @@ Next
 - A round with eco13's settings and ``ECO_LEAF_DELAY_BELOW=1`` (and ``ECO_TRUNK_SCAN_NETS=1``), which
   would keep the read-back tree's route and with it hold, while carrying eco13's gains.
 - The slew left on eco13: ``u_update/net5393`` (a BUFx3 placement buffer to one AND4 135 um north
-  across a partition, under 240 ps on the flow result's extraction and 358 ps after the whole route)
-  and two trunk nets from BUFx3 placement buffers (``u_broadcast/net6356`` and ``net6389``), whose
-  estimates on M7 read under 240 ps. A floor on a trunk driver's strength, or a margin on the M7
-  estimate, would size them.
+  across a partition, under 240 ps on the flow result's extraction and 358 ps after the whole route),
+  for which no step is written, and two trunk nets from BUFx3 placement buffers
+  (``u_broadcast/net6356`` and ``net6389``), whose estimates on M7 read under 240 ps.
+  ``ECO_TRUNK_MIN_DRIVE`` (commit 2925f15) moves a trunk's buffer driver up its family to at
+  least that drive. A probe session on eco13's database, with the 26 trunk nets that its log names,
+  sized 10 BUFx3 drivers to BUFx6f at a floor of 6, those two among them, and none on a second call.
+
+``make flow-tile-eco14`` names that round (eco13's settings with ``ECO_LEAF_DELAY_BELOW=1`` and
+``ECO_TRUNK_MIN_DRIVE=6``); it has not run.

@@ -181,7 +181,8 @@ Other targets:
                         makes across a partition get trunks (the hand-off variant); make flow-tile-eco12
                         adds delay cells on early clock leaves (not routed: out of memory beside eco11);
                         make flow-tile-eco13 adds those and the remaining slew steps (routed, hold
-                        misses at FF, not the hand-off)
+                        misses at FF, not the hand-off); make flow-tile-eco14 is eco13 with the leaf
+                        cells below the leaves and a floor on trunk drivers (not yet run)
     make flow-tile-mend a clock buffer halfway along the clock wire of partition 3's reset flop on the
                         routed eco, routing only its two nets (variant mend); stopped in its first
                         routing pass, not part of make signoff
