@@ -124,7 +124,7 @@ proc subtree_shift {late_bound early_bound rounds} {
 # Delay cells (the partition pins' cell, about ECO_PORT_DELAY_STEP_PS each) at the input of LEAF, whose
 # flops lie from LOW to HIGH against the mean: as many as bring LOW within EARLY_BOUND before the mean
 # while HIGH stays within LATE_BOUND after it. Returns the number of cells.
-proc leaf_delay_cells {leaf low high early_bound late_bound} {
+proc leaf_delay_cells {leaf low high early_bound late_bound {below 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DELAY_CELL)]
   if {$master eq "NULL"} { error "ECO: no delay cell $::env(PARTITION_CLOCK_DELAY_CELL)" }
@@ -135,12 +135,15 @@ proc leaf_delay_cells {leaf low high early_bound late_bound} {
     return 0
   }
   set leaf_inst [$block findInst $leaf]
-  # With ECO_LEAF_DELAY_BELOW, the cells go between the leaf and its flops, so that the net above the
-  # leaf keeps its pins: on the sixteenth pass's round eco13 a cell at the input of a read-back leaf
-  # changed the pins of its 14-leaf parent net, whose new global route took the long way, and the
-  # leaves behind it came up to 93 ps later at FF (hold -5.1 ps at sign-off).
-  set below [expr {[info exists ::env(ECO_LEAF_DELAY_BELOW)] && $::env(ECO_LEAF_DELAY_BELOW)}]
+  # With BELOW, the cells go between a buffer leaf and its flops, so that the net above the leaf keeps
+  # its pins, and each is a copy of the leaf's own cell, since it drives the leaf's whole load. In a
+  # probe of round eco14's session, BUFx4 cells there (then also on the subtree shift's leaves) made the
+  # shift's next round find a subtree up to +75.7 ps after the mean (+48.9 ps with the cells at the
+  # leaves' inputs), take out a further clock buffer and give 30 more leaves cells, and setup stood at
+  # -13.3 ps before the repairs. A clock gate leaf keeps its cells at its input.
+  set below [expr {$below && [string match BUF* [[$leaf_inst getMaster] getName]]}]
   if {$below} {
+    set master [$leaf_inst getMaster]
     set iterm [$leaf_inst findITerm Y]
     if {$iterm eq "NULL"} { set iterm [$leaf_inst findITerm GCLK] }
   } else {
@@ -165,16 +168,20 @@ proc leaf_delay_cells {leaf low high early_bound late_bound} {
 # EARLY LEAVES
 # With ECO_LEAF_EARLY_PS, every leaf whose earliest flop comes more than that before the top flops' mean
 # at the slow corner gets delay cells at its input (leaf_delay_cells, within ECO_SHIFT_LATE_PS after the
-# mean), except the leaves in SKIP (a dict of leaf names: those of port registers, which the port step
+# mean), or with ECO_LEAF_DELAY_BELOW between the leaf and its flops, except the leaves in SKIP (a dict of leaf names: those of port registers, which the port step
 # judges at both corners). On the fourteenth pass's top the flat tile's skew was 104.7 ps at SS, from
 # ten read-back node registers (u_readback/vec_node) at 385.2 to 386.5 ps, 13 ps before the next
 # earliest top flop, to the update lanes' product registers at 489.8 ps. Returns the number of cells.
 proc early_leaves_delay {early_bound late_bound skip} {
+  # On the sixteenth pass's round eco13 a cell at the input of a read-back leaf changed the pins of its
+  # 14-leaf parent net, whose new global route took the long way, and the leaves behind it came up to
+  # 93 ps later at FF (hold -5.1 ps at sign-off).
+  set below [expr {[info exists ::env(ECO_LEAF_DELAY_BELOW)] && $::env(ECO_LEAF_DELAY_BELOW)}]
   set leaves [clock_leaf_offsets [top_flop_mean]]
   set added 0
   dict for {leaf data} $leaves {
     if {[dict get $data low] >= -$early_bound || [dict exists $skip $leaf]} continue
-    incr added [leaf_delay_cells $leaf [dict get $data low] [dict get $data high] $early_bound $late_bound]
+    incr added [leaf_delay_cells $leaf [dict get $data low] [dict get $data high] $early_bound $late_bound $below]
   }
   puts "ECO: $added delay cells on early leaves"
   return $added
