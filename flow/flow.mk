@@ -165,7 +165,7 @@ $(eval $(call TILE_ROUND,eco12,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx
 $(eval $(call TILE_ROUND,eco13,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100 ECO_LEAF_EARLY_PS=50 ECO_TRUNK_M7_SINKS=1 ECO_TRUNK_DRIVER_PS=240 ECO_CLOCK_FAR_SHARE=0.7 ECO_TRUNK_SCAN_NETS=1))
 # eco14 is eco13 with the early leaves' delay cells below the leaf (ECO_LEAF_DELAY_BELOW), so that the
 # read-back tree's parent net keeps its route, and trunk drivers of at least BUFx6f (ECO_TRUNK_MIN_DRIVE).
-# Both steps were tried in probe sessions only; the round has not run.
+# Its stage session was run up to the detailed route (sixteenth pass); the round is not routed.
 $(eval $(call TILE_ROUND,eco14,base,ECO_CLOCK_FAR_UM=100 ECO_CLOCK_FAR_CELL=BUFx12f_ASAP7_75t_L ECO_PIN_NEARER=1 ECO_TRUNK_NEW_UM=100 ECO_LEAF_EARLY_PS=50 ECO_TRUNK_M7_SINKS=1 ECO_TRUNK_DRIVER_PS=240 ECO_CLOCK_FAR_SHARE=0.7 ECO_TRUNK_SCAN_NETS=1 ECO_LEAF_DELAY_BELOW=1 ECO_TRUNK_MIN_DRIVE=6))
 
 # GRID STAGES

@@ -127,9 +127,11 @@ of them on M4), which took the long way to the eastern leaves. The session's hol
 see it; sign-off's partition views read -5.1 ps, flat timing -12.0 ps.
 
 The leaf step now has a setting that keeps the net above a leaf: ``ECO_LEAF_DELAY_BELOW`` puts the
-delay cells between the leaf and its flops (commit e3fe84d). A probe session on eco11's database put
-one such cell below ``clkbuf_leaf_12_u_readback/_0547_``: the parent net kept its pins, the leaf drove
-the cell alone, and the cell drove the leaf's 12 flops. It has not run in a round.
+delay cells between the leaf and its flops (commit e3fe84d; since 1f6d90a in the early leaf step alone,
+each cell a copy of the leaf's). A probe session on eco11's database put one such cell below
+``clkbuf_leaf_12_u_readback/_0547_``: the parent net kept its pins, the leaf drove the cell alone, and
+the cell drove the leaf's 12 flops. Round eco14's stage session (below) ran it; no round with it is
+routed.
 
 Decision
 --------
@@ -154,4 +156,17 @@ Next
   sized 10 BUFx3 drivers to BUFx6f at a floor of 6, those two among them, and none on a second call.
 
 ``make flow-tile-eco14`` names that round (eco13's settings with ``ECO_LEAF_DELAY_BELOW=1`` and
-``ECO_TRUNK_MIN_DRIVE=6``); it has not run.
+``ECO_TRUNK_MIN_DRIVE=6``). Its stage session was run twice from a worktree, each time stopped by hand
+before the detailed route, since a whole round (about 3 h 10 min) could not end within the session:
+
+- At commit 384b0fc the below setting applied to every leaf cell, the subtree shift's too, with the
+  BUFx4 delay cell driving the leaf's whole load. The shift's second round then found a subtree at up
+  to +75.7 ps after the mean (+48.9 ps on eco13), took out a further clock buffer
+  (``delaybuf_54_clk``) and gave 30 more leaves cells, and setup stood at -13.3 ps and hold at
+  -47.3 ps before the repairs (eco13: +17.4 and -33.3 ps). Stopped.
+- At commit 1f6d90a the below cells serve the early leaf step alone, on buffer leaves, each a copy of
+  the leaf's own cell. The session then followed eco13's up to the early leaf step (same shifts, same
+  three read-back leaves), the read-back parent net kept its pins (no SPEF pin warnings on it, where
+  eco13's session had them), 76 trunk drivers were sized to at least BUFx6f, and after the repairs
+  setup stood at +17.39 ps and hold at +10.01 ps, as on eco13; 483 new cells, 148 trunk nets. Stopped
+  at the detailed route; not routed.

@@ -111,8 +111,8 @@ Open, largest first:
   SS), but its delay cell at a read-back leaf's input changed the pins of the leaf's 14-leaf parent
   net, whose new global route took the long way: the leaves behind it came late at FF, and hold failed
   by 5.1 ps at sign-off (12.0 ps flat) on read-back sums, so eco13 is not the hand-off. The setting
-  `ECO_LEAF_DELAY_BELOW` puts the cells below the leaf instead, keeping the parent net; it is tried
-  only in a probe session, not in a routed round.
+  `ECO_LEAF_DELAY_BELOW` puts the cells below the leaf instead, keeping the parent net; round eco14
+  carries it, and its stage session kept that net, but the round is not routed.
 - Edge rate on evenly spread destinations in random order: under one message per cycle for every order
   measured (targets table, `signoff/pending`), from the partition's entry reserve (`doc/plan.rst`,
   Accumulation).
@@ -182,7 +182,8 @@ Other targets:
                         adds delay cells on early clock leaves (not routed: out of memory beside eco11);
                         make flow-tile-eco13 adds those and the remaining slew steps (routed, hold
                         misses at FF, not the hand-off); make flow-tile-eco14 is eco13 with the leaf
-                        cells below the leaves and a floor on trunk drivers (not yet run)
+                        cells below the leaves and a floor on trunk drivers (its stage session run up
+                        to the detailed route, not routed)
     make flow-tile-mend a clock buffer halfway along the clock wire of partition 3's reset flop on the
                         routed eco, routing only its two nets (variant mend); stopped in its first
                         routing pass, not part of make signoff
